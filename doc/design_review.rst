@@ -1,0 +1,195 @@
+============================
+Chemung-SPGEMM design review
+============================
+
+The table keeps the findings of the Chemung-SPGEMM design review (R1 to R12) and
+of the second review of the plan (S1 to S4). Each row gives the failing case, its
+severity, the fix now in the design or the reason for none, and the test or run
+that covers it. Tests are runs of the top-level testbench, named by their
+``test`` argument. A finding stays open until its test or run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 31 23 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With one request in flight per leaf and one B row per bank, the next row is
+       fetched only when a bank frees, so each row costs the fetch latency plus its
+       fill. Eight B rows of 40 with each column in 2.5 of them give 128 elements
+       in 185 cycles (0.69), and rows of 16 give 0.47.
+     - High
+     - Each bank holds slots of 16 words, eight per leaf. A leaf keeps up to four
+       requests in flight into reserved slots and queues four tasks. Fill writes
+       take the bank port ahead of reads, behind a read buffer of two words.
+     - test=workload (root_rate_pct at least 85), test=throughput (B rows of 16,
+       high index sharing, A rows of one and two nonzeros)
+     - Open
+   * - R2
+     - A leaf of 5,500 cells in a channel slot of 20 x 46.8 um starts at 73%, and
+       at 84% with a fill register or a pass-through stage beside it, before
+       growth to routing. The south strip stays at 31%.
+     - High
+     - Only the leaf's bank side and fill register stay in the channel. The
+       multipliers and links move to the south strip, the pass-through stages to
+       the west and east strips, and every region starts at no more than 60%.
+     - First synthesis r001 (region estimates), first placement r002 (density of
+       each region)
+     - Open
+   * - R3
+     - At about 86 mW over 0.058 mm\ :sup:`2`, one source point per bump on a
+       50 um grid with the two rails alternating gives each rail one bump per
+       5,000 um\ :sup:`2` and about 5% static drop against the 2.5% limit.
+     - High
+     - Each rail is assumed on its own 50 um pitch, the rails offset by 25 um, with
+       source points along the M9 straps under each 16 um pad. The integration
+       notes state the assumption, and the M8 and M9 straps are sized from a drop
+       run at placement.
+     - Early drop run at first placement r002, signoff ir on the first routed
+       layout
+     - Open
+   * - R4
+     - Gate enables come from registered idle signals, so during reset the flops
+       behind gates see no edge. A link FIFO that powers up with unequal pointers
+       sends stale elements into the first C row, and a credit counter left at
+       zero stalls the tree.
+     - High
+     - Every gate enable is ORed with its domain's synchronized reset, and the
+       minimum reset length counts the gate's latch.
+     - test=resets (both resets together from a random state and from all ones,
+       block idle), four-state reset simulation from all unknown with the gates
+       off
+     - Open
+   * - R5
+     - A leaf requests row 17, rst_n is asserted, and after the reset the leaf
+       requests row 40 into the same slot. A fetch unit that was not reset then
+       answers row 17, and its words are taken as row 40.
+     - High
+     - The fetch unit shares rst_n, drops every request that it holds and sends no
+       word for a request issued before the reset. Every word carries its leaf and
+       slot, and a word for a slot with no open request is dropped and counted.
+     - test=resets (rst_n alone in mid-traffic, with the fetch model following the
+       rule), test=errors (stray words, their counter and the C rows)
+     - Open
+   * - R6
+     - The credit round trip of a link with a three-stage adder exceeds six
+       cycles, so FIFOs of six entries carry less than one element a cycle. A
+       single stream through four links, or a run of equal indices at the root,
+       falls under 0.85.
+     - Medium
+     - Each link's round trip is counted cycle by cycle in the specification, and
+       its FIFO is one entry deeper (eight entries).
+     - test=single_leaf (one nonzero with a B row of 1,000 elements at one element
+       a cycle), test=throughput (run of equal indices at the root)
+     - Open
+   * - R7
+     - A B row of 300 is answered with 16 words and no row end for fragment 0,
+       and fragment 1 is then requested at element 256, so elements 64 to 255
+       are lost.
+     - Medium
+     - Requests name their first element (b_req_start). Under rule F1 a fragment
+       stops short only at the row end, so each start is 64 elements after the
+       one before. A fragment that stops short without the row end is reported,
+       its missing elements are treated as absent, and the row still ends.
+     - test=single_leaf and test=workload (long rows in full fragments),
+       test=errors (short fragment)
+     - Open
+   * - R8
+     - rst_n falls just after a clk edge, the synchronizer asserts the core reset
+       two edges later, and a registered a_in_ready falls only one edge after
+       that, so a beat is taken by a queue that is being cleared.
+     - Medium
+     - Each ready output is its register ANDed with the inverted synchronized
+       reset, and every port is not ready within three clk edges of rst_n
+       falling.
+     - test=resets (rst_n falling in each phase of clk with valid held high on
+       every input)
+     - Open
+   * - R9
+     - 0x00800001 x 0x3F7FFFFE is exactly (1 - 2\ :sup:`-46`) x 2\ :sup:`-126`.
+       Flushing before rounding gives 0x00000000, after rounding 0x00800000.
+     - Medium
+     - Tininess is detected after rounding.
+     - test=special (the pair and its neighbours, in the model and the
+       testbench)
+     - Open
+   * - R10
+     - If leaves and nodes come out 20% over the estimate, seven leaves are
+       nearest 85,000 cells and the workload's rows of eight no longer fit the
+       tree. Placement growth alone can change the choice.
+     - Medium
+     - LEAVES is set from the synthesized scan netlist plus the growth measured at
+       the first placement, and the workload and tests follow LEAVES. A row
+       longer than LEAVES keeps its first LEAVES nonzeros, drops the rest, still
+       gives its C row and is counted as an error.
+     - test=errors (long A row), first synthesis r001 and first placement r002
+       (cell counts for each LEAVES tried)
+     - Open
+   * - R11
+     - Each output element passes one multiply and three nodes however many leaves
+       are active, so two leaves at the full root rate draw 60 to 85% of the
+       full-load datapath power against the 45% target.
+     - Medium
+     - Partial load is defined as A rows of two nonzeros at the full-load run's
+       A-row rate.
+     - test=idle, test=partial and test=workload activity, power reports on the
+       final netlist
+     - Open
+   * - R12
+     - Buffers at FF have about 0.6 of their SS delay, so a macro clock tap of
+       60 ps built at SS is about 36 ps at FF against the macros' 50 ps hold on a
+       typical-only view.
+     - Medium
+     - The tap is at least 50 ps at FF (about 80 ps at SS), the macros' clock
+       branch is built by hand, and the write and address paths give up that
+       time.
+     - Hold at FF on every macro input after the first clock tree
+     - Open
+   * - S1
+     - rst_n of this engine is asserted while its west neighbour sends results.
+       Pass-through stages reset with the core would lose the results in and
+       entering them, although they belong to the other engine.
+     - High
+     - The pass-through flops have no reset and keep running through rst_n.
+       After power-up thru_out_valid is unknown until thru_in_valid has been low
+       for three cycles, which the integration notes state.
+     - test=thru (latency of three cycles, with rst_n asserted in mid-stream),
+       test=resets
+     - Open
+   * - S2
+     - A single leaf streams a B row of 1,000 elements. Since a fragment could end
+       anywhere short of 64 elements, the next start was known only when the
+       fragment before it had returned, so each fragment cost a full fetch
+       latency and the leaf gave about 0.55 of an element a cycle.
+     - High
+     - Rule F1 makes every fragment 64 elements long except at the row end, and
+       rule F2 answers a start past the row end with one empty word. The leaf
+       requests further starts ahead once a fragment has come back full.
+     - test=single_leaf, test=workload, test=errors (short fragment)
+     - Open
+   * - S3
+     - With a slot in one bank, a fragment's 16-word burst holds that bank's port
+       for 16 cycles. A leaf draining another slot of the same bank at one
+       element a cycle has eight cycles of output buffered, so its output stops
+       for about eight cycles at each fragment.
+     - Medium
+     - Slots are striped over the leaf's two banks, word w of slot s at address
+       8s + floor(w/2) of bank (w mod 2), so a burst alternates banks and holds
+       off a read by at most one cycle.
+     - test=single_leaf, test=throughput
+     - Open
+   * - S4
+     - An empty partial C row of a split A row comes back as a B row whose only
+       element has the reserved index. Treated as an error, it raises an error
+       bit in normal operation, and passed on, it would appear in C as an
+       element.
+     - Medium
+     - The leaf drops a B element with the reserved index without an error and
+       still ends the row with one end token.
+     - test=special
+     - Open

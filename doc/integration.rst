@@ -1,0 +1,163 @@
+=================================
+Chemung-SPGEMM integration notes
+=================================
+
+Chemung-SPGEMM is delivered as one flat ASAP7 hard macro, one for each of the
+accelerator's engines. It takes A rows from an A source, fetches B rows from a
+fetch unit, sends C rows to a C sink, is configured over APB4 and carries the
+west neighbour's result bus through to the east. This note gives what the chip
+must provide around the block and what it receives. The ports, protocols and
+registers are specified in Chemung-SPGEMM interface, and the design and its
+budgets in Chemung-SPGEMM specification.
+
+
+Fetch unit
+==========
+
+The block's throughput depends on the fetch unit's answers, and its correctness
+depends on the fetch unit's reset. The fetch unit must keep these rules:
+
+* It answers every request with exactly one fragment, and every word of the
+  fragment carries the request's leaf and slot (b_fill_leaf, b_fill_slot).
+* Rule F1: a fragment holds the 64 elements from b_req_start on, in 16 words of
+  four elements, unless the row ends inside it. The fragment's last word then
+  carries b_fill_end and b_fill_last and may hold fewer than four elements, and
+  every earlier word holds four.
+* Rule F2: a request whose start lies at or past the row's end, an empty row
+  included, is answered with one word with count 0 and both b_fill_last and
+  b_fill_end set.
+* Fragments may return in any order, and words of different fragments may
+  interleave.
+* B rows are sorted by index, strictly increasing. The reserved index appears in a
+  B row only as the single element of a returned empty partial row.
+* It shares rst_n. When rst_n is asserted it drops every request that it holds,
+  and it never sends a word for a request issued before the reset. A late word
+  would otherwise be taken as the answer to a new request with the same leaf and
+  slot.
+
+b_fill_ready is high whenever the block is out of reset, because every request
+has a reserved slot, so the fetch unit needs no storage for back-pressure from the
+block. The block reaches its throughput target with a fetch latency of up to
+about 108 cycles from a request's acceptance to its fragment's first word, and a
+longer latency lowers the root rate.
+
+
+Clocks
+======
+
+clk is the engine's core clock at 1.2 GHz, the clock of its HBM3E pseudo-channel.
+The A source, the fetch unit and the C sink must be synchronous to it. pclk is the
+APB clock at 100 MHz and is asynchronous to clk, with no phase relation assumed.
+Both clocks must run during either reset, since every reset in the block is
+synchronous. In scan shift both clocks run at 200 MHz.
+
+
+Reset sequencing
+================
+
+At power-up both rst_n and presetn are asserted for at least 40 ns with both
+clocks running. They may be asserted and released in any order. After rst_n is
+released the core is empty with ENABLE cleared, so A in stays not ready until
+software sets ENABLE over APB.
+
+rst_n may be asserted alone during operation. Rows in flight are then lost, the
+fetch unit must be reset with it, and the first C row after the reset belongs to
+the first A row accepted after it. presetn may be asserted alone without
+disturbing the core.
+
+The pass-through is not reset and keeps running through rst_n, so the neighbour's
+results pass while this engine is in reset. After power-up thru_out_valid is
+unknown until thru_in_valid has been held at a known low for three clk cycles, and
+the logic on the east must ignore it until then. Where several engines pass the
+bus on in turn, each adds its three cycles.
+
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Edge
+     - Ports
+     - Layers
+   * - North
+     - A in, B request, B fill
+     - M5, M7
+   * - South
+     - clk, rst_n, C out, APB, scan
+     - M5, M7
+   * - West
+     - thru_in_valid, thru_in_data
+     - M4, M6
+   * - East
+     - thru_out_valid, thru_out_data
+     - M4, M6
+
+The north pins are grouped above the middle of the edge, and C out lies near the
+middle of the south edge beside clk. The pass-through pins lie level with the
+lower two macro rows. Bit i of thru_out_data on the east edge is at the same
+height and on the same layer as bit i of thru_in_data on the west edge, and the
+valid pins are likewise level. Neighbouring engines placed side by side therefore
+connect by straight wires, each engine's east pins facing the next engine's west
+pins. The pin order, with each pin's edge, layer and offset, is written with the
+hand-off views and serves both the west and the east neighbour.
+
+
+Power grid
+==========
+
+The block is fed from the accelerator's bumps on M9, and its power mesh uses M8
+and M9. Its static drop of at most 2.5% per rail is counted from the bump source
+points, and any drop above the bumps belongs to the chip. The power grid assumes:
+
+* each rail on its own bump pitch of 50 um,
+* the two rails offset from each other by 25 um,
+* source points along the M9 straps under each 16 um pad.
+
+A bump map that gives a rail fewer bumps than this over the block needs a new drop
+run with its own source points.
+
+
+Scan
+====
+
+The block has sixteen scan chains, stitched by placement. Chains 0 to 14 are
+clocked by clk and run from scan_in[14:0] to scan_out[14:0], and chain 15 is
+clocked by pclk and runs from scan_in[15] to scan_out[15]. Shift runs with
+scan_en high and both clocks at 200 MHz. scan_en also enables every clock gate,
+so every flop shifts. scan_en must be low in functional operation. The scan flops
+have an inverting output, so data inverts at each flop along a chain, and the
+chains' order and length are read from the final netlist.
+
+
+Hand-off views
+==============
+
+The Makefile builds the views from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - View
+     - Contents
+   * - GDS
+     - The routed layout merged with the standard cells' layouts. The SRAMs are
+       the PDK's abstract memory models and have no layout of their own.
+   * - LEF
+     - The outline, pins, routing obstructions on M1 to M7 and the power pins on
+       M8 and M9.
+   * - Liberty
+     - Timing of the ports at the slow, fast and typical corners, one file for
+       each corner.
+   * - Netlist
+     - The final routed netlist with its scan chains and clock tree.
+   * - SPEF
+     - Parasitics extracted from the routed layout, one file for each corner.
+   * - SDC
+     - The constraints for the functional and the shift mode.
+
+The SRAM models have typical timing views only, so the Liberty views and every
+timing and power figure that rests on the SRAMs are estimates.

@@ -1,0 +1,863 @@
+============================
+Chemung-SPGEMM specification
+============================
+
+Chemung-SPGEMM forms the product C = A x B of two sparse matrices, one output
+row at a time. Each nonzero a(i,k) of an A row selects row k of B. A leaf of a
+merge tree streams that B row scaled by a(i,k), and the merge nodes combine the
+leaf streams by column index, adding the values of equal indices. The root
+therefore emits row i of C sorted by column, with unique indices. The block is
+one flat ASAP7 macro of about 85,000 placed cells with 16 bank SRAMs, an A queue
+and a C FIFO. Its targets are those of the Chemung-SPGEMM statement of work.
+Ports, protocols and registers are specified in Chemung-SPGEMM interface and are
+not repeated here.
+
+The top module is ``spgemm``. Its parameter ``LEAVES`` sets the number of leaves
+(default 8, and every value from 4 to 8 must build and work). The tree then has
+LEAVES-1 merge nodes and 2 x LEAVES bank SRAMs. Figures in this document are
+given for eight leaves unless stated otherwise.
+
+
+Function
+========
+
+An A row arrives on A in as its nonzeros, followed by its row end. The sequencer
+gives the j-th nonzero of the row to leaf j, with a(i,k) as the leaf's scale,
+and gives an empty task to every leaf that gets no nonzero. Each leaf fetches
+its B row from the fetch unit in fragments of up to 64 elements, multiplies each
+element's value by its scale and sends the products into the tree in index
+order. Each node passes the smaller index of its two inputs and, on equal
+indices, the sum of the two values. The C FIFO sends the root's output on C out
+as one C row for each A row, in the order of the A rows.
+
+The tree fixes the order of addition. A leaf's product is a(i,k) x b(k,j) with
+the A value as the first operand, and a node's sum is its left input's value
+plus its right input's value. The reference model follows the same order, so C
+is reproduced bit for bit. An element whose sum is zero stays in the row.
+
+An A row with more than LEAVES nonzeros is an upstream error. The sequencer
+keeps its first LEAVES nonzeros, drops the rest up to the row end and gives the
+C row as usual, so that A and C rows stay aligned. The error is reported as
+Chemung-SPGEMM interface describes.
+
+Rows longer than the tree are split upstream, and their partial C rows come back
+to the block as B rows. A partial row that was empty comes back as a B row whose
+only element carries the reserved index.
+
+
+Data formats
+============
+
+An element is 64 bits, with an unsigned column index in bits [63:32] and an
+IEEE 754 binary32 value in bits [31:0].
+
+Products and sums are those of IEEE 754 binary32 with rounding to nearest even,
+with three exceptions:
+
+* A subnormal operand is read as a zero of its own sign.
+* Tininess is detected after rounding. A result whose value, rounded with an
+  unbounded exponent, has a magnitude below 2\ :sup:`-126` is replaced by a zero
+  of the result's sign. The product 0x00800001 x 0x3F7FFFFE, which is exactly
+  (1 - 2\ :sup:`-46`) x 2\ :sup:`-126`, therefore rounds to 2\ :sup:`-126` and
+  gives 0x00800000, not zero.
+* Every NaN result is 0x7FC00000, whatever the operands' payloads.
+
+The index 0xFFFFFFFF is reserved. The table gives its meaning wherever it can
+appear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Where
+     - Meaning and handling
+   * - A in, with a_in_last
+     - The row ends without a further nonzero. An empty A row is this beat alone.
+   * - A in, without a_in_last
+     - An error. The beat is dropped and counted.
+   * - B fill element
+     - The return of an empty partial row. The leaf drops the element without an
+       error and still ends the row with one end token (second review of the
+       plan, case 4).
+   * - C out
+     - An empty C row, sent as one beat with value 0 and c_out_last set.
+
+Neither A nor B can bring an element with the reserved index into the tree, so no
+C element carries it and the empty-row beat is unambiguous.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 46 18
+
+   * - Unit
+     - Module
+     - Work
+     - Stages
+   * - A queue
+     - spgemm_a_queue
+     - Queue of A beats in the 64 x 64 register file, row-end flags in flops
+     - 2
+   * - Sequencer
+     - spgemm_sequencer
+     - Deals each A row's nonzeros to the leaves and empty tasks to the others
+     - 1
+   * - Request arbiter
+     - spgemm_request
+     - One buffer entry per leaf, round robin onto B request
+     - 1
+   * - Fill router
+     - spgemm_fill
+     - Registers B fill at the north edge and again in each leaf's channel
+     - 2
+   * - Leaf
+     - spgemm_leaf
+     - Task queue, slots, bank read, element select, FP32 multiply
+       (spgemm_fp_mul), output link
+     - 1 read, 1 select, 3 multiply, 1 link
+   * - Merge node
+     - spgemm_merge_node
+     - Two input FIFOs, compare and select, FP32 add (spgemm_fp_add)
+     - 1 select, 3 add (the third is the link register)
+   * - C FIFO
+     - spgemm_c_fifo
+     - Queue of tokens in the 128 x 64 register file, end flags in flops, C out
+       register
+     - 2
+   * - Registers
+     - spgemm_apb, spgemm_regs
+     - APB4 slave in pclk, registers and counters in clk
+     -
+   * - Pass-through
+     - spgemm_thru
+     - Three flop stages on the neighbouring engine's result bus
+     - 3
+
+SRAMs, clock gates and synchronizers are instantiated only inside the wrappers
+spgemm_bank_ram, spgemm_aq_ram, spgemm_cq_ram, spgemm_clock_gate and
+spgemm_sync.
+
+Merge tree
+----------
+
+The tree is indexed as a heap. Position 0 is the root, and node n has its left
+child at position 2n+1 and its right child at position 2n+2. Positions 0 to
+LEAVES-2 are nodes and positions LEAVES-1 to 2 x LEAVES - 2 are leaves, leaf i
+at position LEAVES-1+i. With eight leaves the tree is complete. With fewer, some
+leaves sit one level nearer the root than others, and the order of addition
+still follows the heap positions.
+
+Every row leaves each leaf as its elements followed by one end token, and an
+empty task gives the end token alone. A node compares 33-bit keys formed from the
+end flag above the index, so an end token sorts after every element. The smaller
+key goes out. On equal keys both heads are taken, and two elements give one
+element carrying the sum while two end tokens give one end token. An element
+that passes unpaired goes through the adder's three stages with -0 as the second
+operand, which returns every value that the tree can carry unchanged, so the
+elements leave a node in the order of selection. A node sends a row's end token
+only after both inputs have finished the row, and rows follow each other through
+the tree without draining it.
+
+The compare, the select and the update of the two head registers form a
+one-cycle loop in each node. The heads are registers loaded from the input FIFO,
+so the compare never reads through the FIFO's storage.
+
+Leaf
+----
+
+A leaf holds a task queue of four tasks. A task is either a B row number with its
+scale or an empty row.
+
+The leaf has eight slots of 16 words, striped over its two banks (second review
+of the plan, case 3). Word w of slot s is at address 8s + floor(w/2) of bank
+(w mod 2). The words of a fragment therefore alternate between the banks as they
+arrive, and a read can use the bank that is not being written. Where a fill
+write and a read meet on one bank, the write takes the port, because b_fill_ready
+stays high outside reset and a fill word cannot wait.
+
+The leaf requests fragments by the following rule, which relies on the fetch
+unit's rules F1 and F2 in Chemung-SPGEMM interface (second review of the plan,
+case 2):
+
+* The first request of a row asks for start 0.
+* Once a fragment of the row has come back with 16 words and without the row
+  end, the leaf may request the following starts, 64 elements apart, ahead and
+  several at a time, as far as the reserve rule allows.
+* The leaf stops requesting a row once a word with b_fill_end has arrived for it.
+  A request that lay past the row's end is answered with one empty word carrying
+  the row end, which the leaf discards.
+* At most four requests of a leaf are in flight.
+
+A request for any task but the oldest, whose row is being drained, may take a
+slot only if at least two slots remain free after it. This reserve rule lets the
+oldest row always continue, which rules out a deadlock in which later rows hold
+every slot, and it leaves that row two fragments in flight.
+
+Slots are drained in order of task and then of fragment, through a slot map that
+records each slot's task and fragment number. A drained word passes through a
+read buffer of two words to the element select, which takes one element a cycle
+while the link has a credit. The row ends in the leaf when the word with
+b_fill_end has been drained, and the leaf then sends the row's end token. A
+fragment that ends short without the row end breaks rule F1. The missing
+elements are then treated as absent, the error is reported, and the row still
+ends.
+
+Other units
+-----------
+
+The sequencer takes one A-queue entry a cycle. Nonzero j goes to leaf j as soon
+as that leaf has a task credit. At the row end, every leaf that got no nonzero
+receives an empty task in the same cycle, which therefore waits until each of
+those leaves has a credit.
+
+The request arbiter keeps one buffered request per leaf and moves them round
+robin into the b_req output register, with the leaf's number as b_req_leaf.
+
+The fill router registers every B fill input at the north edge and then once more
+for each leaf, in that leaf's channel. A word whose leaf tag is LEAVES or more is
+dropped there and counted as a stray word. b_fill_ready comes from a register
+that is 1 outside reset.
+
+The C FIFO stores the root's tokens, elements and end tokens alike, and returns
+one credit for each token it takes out. Its output stage looks one token ahead,
+so that it can join an end token onto the element before it as c_out_last, or
+send the empty-row beat where an end token follows another end token.
+
+The pass-through delays thru_in by three clk cycles, valid and data alike, which
+is within the four cycles that the Chemung-SPGEMM statement of work allows. Each
+data stage loads only when the valid of the stage before it is high, so a quiet
+bus holds its value.
+
+
+Flow control
+============
+
+Every link between units is registered at the sender. Inside the tree the links
+are credit based, and no ready signal passes combinationally between units. The
+sender holds a credit counter, set by reset to the depth of the receiver's
+storage, and sends only while it has a credit. The receiver returns a registered
+credit pulse for each entry that it frees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 12 12
+
+   * - Link
+     - Receiver's storage
+     - Round trip (cycles)
+     - Credits
+     - Rate
+   * - Leaf to node
+     - Node input FIFO
+     - 7
+     - 8
+     - 1 a cycle
+   * - Node to node
+     - Node input FIFO
+     - 7
+     - 8
+     - 1 a cycle
+   * - Root to C FIFO
+     - C FIFO
+     - 7
+     - 128
+     - 1 a cycle
+   * - Tasks
+     - Leaf task queue
+     - 4
+     - 4
+     - 1 a cycle
+   * - Requests
+     - Arbiter's buffer entry
+     - 4
+     - 1
+     - 1 in 4 cycles
+
+The round trip is counted from the cycle in which the receiver frees an entry to
+the first cycle in which it can take the element that the returned credit let
+through. For a link between two nodes it runs as follows, each step being a
+register that holds its value in the cycle given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - t
+     - The receiving node pops an entry.
+   * - t+1
+     - The receiver's credit register holds the pulse.
+   * - t+2
+     - The sender's credit counter holds the credit, and the sender's select uses
+       it.
+   * - t+3
+     - The sender's select register holds the element.
+   * - t+4, t+5
+     - The element is in the adder's first and second stage.
+   * - t+6
+     - The element is in the adder's third stage, whose register is the link
+       register.
+   * - t+7
+     - The element stands in the receiver's FIFO and can be popped.
+
+At one pop a cycle, the pops of cycles t to t+6 each need an entry that is
+already full, so seven entries carry one element a cycle with no margin. The
+FIFO holds eight, one more than the round trip, so that one more register in the
+loop, such as a repeater stage on a long link to the root, does not lower the
+rate. A leaf's link has the same round trip. Its element select uses a credit
+pulse in the cycle in which it arrives, which saves one cycle, and its link
+register after the multiplier's three stages adds one.
+
+The root's link to the C FIFO has the same loop. Eight of its 128 credits keep
+the root at one element a cycle while C out is ready, and the other 120 take the
+root's tokens while c_out_ready is low, so a stall on C out of up to 120 tokens
+does not stop the tree.
+
+A task leaves a leaf's queue in cycle t, the leaf's task credit register holds
+the pulse in t+1, the sequencer's counter holds the credit in t+2, the task
+register holds the new task in t+3, and the task stands in the queue in t+4. Four
+credits thus let a leaf take a task every cycle, which a run of empty A rows needs,
+since each empty row gives every leaf a task in one cycle.
+
+A request leaves the arbiter's buffer in cycle t, and the leaf sees the credit,
+issues its next request and has it in the buffer after the same four cycles. A
+leaf therefore issues at most one request in four cycles. That is ample, since at
+most four of its requests are in flight and each takes the fetch latency to
+return.
+
+
+Buffer sizes
+============
+
+The design is sized for a fetch latency of 100 +/- 8 cycles per fragment,
+counted from the acceptance of a request to the first word of its fragment.
+
+A leaf sends at most one element a cycle, so a full fragment of 64 elements
+lasts at least 64 cycles. To hide 108 cycles of latency while one fragment
+drains, a long row needs the next two fragments in flight, and the reserve rule
+keeps two slots for the draining row for that reason.
+
+In the throughput workload each leaf drains one B row for each A row. With the
+shortest B rows of 16 elements a C row has about 64 elements, since each column
+appears in about two of the eight B rows, so at one element a cycle at the root
+each leaf has about 64 cycles for a row. A row must be requested 108 cycles
+before it is needed, which is two rows ahead of the one being drained. Three rows
+in progress fit the four tasks and the four requests in flight with one to spare.
+The eight slots, which exactly fill a leaf's two banks of 64 words, hold four
+fragments in flight, the fragment being drained and up to three fragments that
+have arrived and wait.
+
+A leaf reads at most one word every four cycles. A read needs two cycles from a
+free buffer entry to its data in the buffer (the address register and the
+macro's synchronous read), so with a read buffer of two words a read may wait
+two cycles for the port before the leaf's output pauses. With striping, the
+burst of one fragment writes each bank at most every other cycle and holds off a
+read by at most one cycle. Two fragments for the same leaf whose words arrive
+interleaved in step hold a bank for two cycles, which the buffer still covers.
+Only three or four fragments for one leaf interleaved in step can pause that
+leaf's output, by at most two cycles a word, and the tree's FIFOs absorb such
+pauses while other leaves are active.
+
+The A queue's 64 entries are the register file's depth. They hold eight full A
+rows beyond the four tasks that each leaf has queued, which is more than the
+leaves need to fetch ahead. The C FIFO's 128 entries are derived under Flow
+control.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 22 22 12
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+     - Ports
+     - Size (um)
+   * - B fragment banks
+     - fakeram7_64x256
+     - 2 x LEAVES
+     - 64 words of 256 bits (four elements)
+     - One port for read or write (clk, ce_in, we_in, addr_in, wd_in, rd_out)
+     - 33.25 x 46.8
+   * - A queue
+     - fakeregfile_64x64
+     - 1
+     - 64 entries of 64 bits
+     - One write port and one read port, both clocked by clk, write mask tied
+       high
+     - 8.36 x 28.0
+   * - C FIFO
+     - fakeregfile_128x64
+     - 1
+     - 128 entries of 64 bits
+     - As the A queue
+     - 8.36 x 33.6
+
+The macros come with typical Liberty views only. Their clock-to-output is 218 ps,
+and setup and hold are 50 ps on every input. Sign-off derates instances that have
+only a typical view by 10%, so the budgets below use a clock-to-output of 240 ps.
+Every result that rests on these views is an estimate.
+
+Reads are synchronous. A bank returns data after the rising edge of a cycle with
+ce_in high and we_in low, a register file after a rising edge with ren_in high,
+and both outputs hold otherwise. A bank write replaces the whole word. A register
+file read of the address written in the same cycle returns the old data, so the A
+queue and the C FIFO never read an entry in the cycle in which it is written. The
+project's behavioural models of the three macros follow these rules.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk
+     - 833 ps (1.2 GHz)
+     - Every unit except the APB state machine
+   * - pclk
+     - 10 ns (100 MHz)
+     - The APB state machine
+
+Both clocks enter on ports of the same names and are asynchronous to each other.
+In the shift mode both run at 200 MHz. The modes are ``func`` and ``shift``.
+
+
+Resets
+======
+
+No flop has an asynchronous reset, because no ASAP7 scan flop has one. rst_n and
+presetn are asynchronous inputs, and each passes a two-stage synchronizer into
+its own domain. The synchronized, active-high core reset is called ``rst``. A
+second synchronizer carries rst_n into pclk, so that the APB state machine knows
+when the core is in reset. Flops reset synchronously, or have no reset where they
+hold only data (pipeline data, held operands, the pass-through, the
+synchronizers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect when asserted alone
+   * - rst_n
+     - Clears every core unit, the configuration registers (ENABLE goes to 0),
+       the counters and the error bits. Rows in flight are lost. a_in_ready and
+       b_fill_ready go low and b_req_valid and c_out_valid go low within three clk
+       edges of rst_n falling, because each is its register ANDed with the
+       inverted rst, and no port accepts a transfer while the core is in reset.
+       The fetch unit, which shares rst_n, drops its requests. An APB access that
+       meets the core in reset ends with an error. The pass-through keeps running
+       and is not reset (second review of the plan, case 1).
+   * - presetn
+     - Clears the APB state machine only. A write that the core has already seen
+       completes whole, and the core's registers keep their values.
+
+Each reset must be held for at least four pclk cycles (40 ns), with both clocks
+running. A domain needs four edges of its clock to take a reset. The first edge
+can miss an asynchronous assertion, the two-stage synchronizer takes the next two,
+and the clock gates, whose enables are ORed with the synchronized reset, pass the
+fourth edge to the flops behind them once their latches have opened during the
+low phase before it. Four pclk cycles cover this in both domains, including the
+pclk synchronizer through which the APB state machine sees rst_n. The same length
+closes the four-phase handshake. A request that a reset cuts off is dropped in
+pclk or answered in clk, its acknowledge is seen low through the pclk
+synchronizer, and the APB state machine starts no access while an acknowledge is
+still high, so the first access after either reset starts from a closed
+handshake.
+
+After power-up the pass-through's output valid is unknown until thru_in_valid has
+been held at a known low for three clk cycles.
+
+
+Clock-domain crossings
+======================
+
+Only the reset inputs and the APB handshake cross between domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Signal
+     - From
+     - To
+     - Crossing
+   * - rst_n
+     - Outside
+     - clk and pclk
+     - Two-stage synchronizer in each
+   * - presetn
+     - Outside
+     - pclk
+     - Two-stage synchronizer
+   * - Request
+     - pclk
+     - clk
+     - Two-stage synchronizer
+   * - Acknowledge
+     - clk
+     - pclk
+     - Two-stage synchronizer
+   * - Address, write data, strobe, direction
+     - pclk
+     - clk
+     - Held stable while the request is high
+   * - Read data
+     - clk
+     - pclk
+     - Held stable until the acknowledge falls
+
+The APB state machine carries one access at a time. It loads the address, the
+write data, the strobe and the direction into pclk flops without reset, and then
+raises the request. The clk side performs the access in the cycle after it first
+sees the request high, loads the read data into a clk register and raises the
+acknowledge. The pclk side sees the acknowledge, ends the APB access and drops
+the request, and the clk side then drops the acknowledge. The held values change
+only while no request is open, so they are stable whenever the other side samples
+them, and no write is ever half done.
+
+
+Scan
+====
+
+Every flop is a scan flop. Sixteen chains are stitched by placement, fifteen on
+clk (scan_in[14:0] to scan_out[14:0]) and one on pclk (scan_in[15] to
+scan_out[15]). With the budget's flop count a clk chain holds about 1,030 flops,
+and one load takes about 5.2 us at the shift rate of 200 MHz. The ASAP7 scan flop
+has an inverting output only, so data inverts at each flop along a chain. No
+chain ends on a synchronizer's first stage, since its output would then reach a
+scan port without a second stage. scan_en drives the test pin of every clock gate,
+so every flop shifts whatever its gate's enable, and after the flow's flop swap it
+drives the scan enable of every flop. In the RTL, scan_in is unread and scan_out
+is tied to zero.
+
+
+Clock gating and operand isolation
+==================================
+
+Every clock gate is an spgemm_clock_gate, which holds the ASAP7 ICG cell. Gates
+sit per unit and per register group, as high in the tree as the enables allow, so
+that an idle leaf, node or pass-through stops its clock at the branch. At least
+90% of flops are behind a gate. Each gate's enable is ORed with its domain's
+synchronized reset, so that a synchronous reset reaches every flop behind a gate.
+Enables come from registered signals, since a gate's enable is due earlier than a
+flop's data. The merge node's head and select registers are not gated by an
+enable computed in the same cycle, to keep the gate off the node loop.
+
+Idle arithmetic holds its operands. The input registers of every multiplier and
+adder load only with a valid element, so an idle leaf or node does not toggle its
+datapath.
+
+
+Floorplan
+=========
+
+The core is a rectangle of aspect 1.5 with its long side east to west, sized so
+that the standard cells after scan insertion and the macros fill 62% of it. With
+the budget below, about 11,700 um\ :sup:`2` of cells and 25,400 um\ :sup:`2` of
+macros give about 60,000 um\ :sup:`2`, or about 300 x 200 um.
+
+The banks stand in three rows of six macro columns. Facing columns are separated
+by a vertical channel, so each row has three channels and a leaf is the pair of
+banks that face each other across a channel in one row. The banks' pins lie on
+their west edge, so a bank west of a channel is mirrored (MY) and one east of it
+is in R0, and no macro is rotated. A channel holds only its leaf's bank side (slot
+control, read buffer and element select) and the leaf's fill register, which keeps
+it at about 16 um and sparse enough for the 1,040 macro pins that face it in each
+row.
+
+The top row of the middle channel holds no banks. That place, under the north
+pins, holds the A queue, the sequencer, the request arbiter and the north fill
+register. A strip about 52 um high south of the field holds the leaves'
+multipliers and links at the foot of their channels, the merge nodes with the
+level-one nodes beside their leaves and the root near the C out pins, the C FIFO,
+the registers and the core clock entry. The pass-through's first stage sits in a
+strip about 16 um wide on the west edge, and its second and third stages in one
+about 26 um wide on the east edge, so the long crossing of the field is a full
+flop-to-flop cycle.
+
+The fill bus runs vertically in the channels on M5 and M7 and across the top
+macro row on M6. The pass-through crosses the lower two macro rows on M6, with
+repeaters only in the channels. M4 in the channels is left to the macros' pins.
+Signals use M1 to M7. The power mesh uses M8 and M9, joined to the M1 and M2
+rails and to the macros' M4 power pins by via stacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Ports (layers)
+   * - North
+     - A in, B request and B fill, above the north place (M5, M7)
+   * - South
+     - clk, rst_n, C out near the middle, APB and scan (M5, M7)
+   * - West
+     - thru_in_valid and thru_in_data, level with the lower two macro rows
+       (M4, M6)
+   * - East
+     - thru_out_valid and thru_out_data, level with the lower two macro rows
+       (M4, M6)
+
+Each region starts at no more than 60% cell density. The figures follow from the
+first synthesis (run r001). Until that run is recorded, the table holds estimates
+from the cell budget at its mean cell area of 0.128 um\ :sup:`2`, and the region
+sizes move with the synthesized figures.
+
+.. list-table:: Regions, derived from the first synthesis (estimates until r001)
+   :header-rows: 1
+   :widths: 20 18 14 14 16 18
+
+   * - Region
+     - Size (um)
+     - Free area (um\ :sup:`2`)
+     - Cells
+     - Cell area (um\ :sup:`2`)
+     - Density
+   * - Leaf channel (each of 8)
+     - 16 x 46.8
+     - 749
+     - 2,100
+     - 269
+     - 36%
+   * - North place
+     - 82.5 x 46.8
+     - 3,627
+     - 2,600
+     - 333
+     - 9%
+   * - South strip
+     - 300 x 52
+     - 15,319
+     - 70,000
+     - 8,960
+     - 58%
+   * - West strip
+     - 16 x 140.4
+     - 2,246
+     - 670
+     - 86
+     - 4%
+   * - East strip
+     - 26 x 140.4
+     - 3,650
+     - 1,330
+     - 170
+     - 5%
+
+The free area excludes the A queue in the north place and the C FIFO in the south
+strip. The south strip is the region nearest its limit, and its height is the
+first figure to move. The west and east strips are sized for their pins and
+repeaters rather than by density. Channels and pass-through strips hold mostly
+flops, which are nearly three times the mean cell area, so their densities are
+the least certain entries.
+
+
+Timing budget
+=============
+
+Timing is closed at SS (0.63 V, 100 C) with 5% derates and checked for hold at
+FF as well. The uncertainty is 25 ps for setup and 8 ps for hold. A flop-to-flop
+path has about 670 ps for logic and wire, after the clock period less the
+uncertainty, an ASAP7 scan flop's clock-to-output (about 65 ps) and setup (about
+30 ps) at SS, and the 5% derate on what remains. That is about 20 to 25 gate
+levels.
+
+The port budgets of the Chemung-SPGEMM statement of work are the delays outside
+the block, counted from the mean clock arrival at the port registers. What
+remains inside is the period less the outside delay, the uncertainty and the
+flop's setup (inputs) or clock-to-output (outputs), divided by 1.05 for the
+derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - Ports
+     - Direction
+     - Outside (ps)
+     - Inside (ps)
+   * - B fill data and b_req_ready
+     - In
+     - 455
+     - about 310
+   * - B request and b_fill_ready
+     - Out
+     - 455
+     - about 275
+   * - A in data and valid
+     - In
+     - 335
+     - about 420
+   * - a_in_ready
+     - Out
+     - 335
+     - about 390
+   * - C out data and valid
+     - Out
+     - 375
+     - about 350
+   * - c_out_ready
+     - In
+     - 375
+     - about 385
+   * - thru_in
+     - In
+     - 415
+     - about 345
+   * - thru_out
+     - Out
+     - 415
+     - about 310
+   * - APB inputs
+     - In
+     - 4,000
+     - about 5,650
+   * - APB outputs
+     - Out
+     - 4,000
+     - about 5,600
+
+Scan ports have 40% of the period outside in every mode. The first and last flops
+of the port paths sit within about 100 um of their pins.
+
+The clock pins of the macros are tapped early, by at least 50 ps at FF and about
+80 ps at SS, so that their 50 ps hold is met by design and not by thousands of
+buffers on the write buses. The macros' clock branch is built by hand and checked
+at FF after the first clock tree. The bank write and address paths give up that
+time and keep about 580 ps. A bank read has about 510 ps after the derated 240 ps
+clock-to-output, and the early clock adds about 80 ps to it.
+
+The critical loop is each node's compare, select and head update, which must take
+under 400 ps, so that the wire from the far inputs of the level-two nodes and the
+root fits the rest of the cycle.
+
+
+Cell, area and power budget
+===========================
+
+.. list-table:: Cell budget (to be updated by the first synthesis)
+   :header-rows: 1
+   :widths: 46 18 12 24
+
+   * - Unit
+     - Cells each
+     - Count
+     - Cells
+   * - Leaf bank side
+     - 1,800
+     - 8
+     - 14,400
+   * - Leaf multiplier and link
+     - 4,000
+     - 8
+     - 32,000
+   * - Merge node with adder and FIFOs
+     - 5,000
+     - 7
+     - 35,000
+   * - Fill router
+     - 3,000
+     - 1
+     - 3,000
+   * - A queue, sequencer, request arbiter
+     - 2,000
+     - 1
+     - 2,000
+   * - C FIFO, registers, synchronizers
+     - 3,000
+     - 1
+     - 3,000
+   * - Pass-through
+     - 2,000
+     - 1
+     - 2,000
+   * - Total
+     -
+     -
+     - 91,400
+
+About 15,500 flops at 0.36 um\ :sup:`2` and 76,000 other cells at
+0.08 um\ :sup:`2` give the 11,700 um\ :sup:`2` of cells used for the floorplan,
+and the 18 macros take the 25,400 um\ :sup:`2`. The flop count is the least
+certain figure. The registers whose widths are fixed above (link FIFOs and heads,
+read buffers, task queues, fill registers, pass-through stages, link registers,
+request buffers and counters) already hold about 20,000 flops before the
+arithmetic pipelines and the control are counted. The first synthesis is
+therefore expected to raise the cell area, and the core and region sizes follow
+it. With 25,000 flops, for example, the cells would take about 14,300 um\ :sup:`2`
+and the core would be about 310 x 207 um.
+
+The estimate lies above 85,000 placed cells. After the first synthesis, LEAVES is
+set to the value whose placed cell count comes nearest 85,000, where the placed
+count is the synthesized scan netlist's count plus the growth measured at the
+first placement. The workload and every test follow LEAVES, so a smaller tree is
+never fed rows that it cannot take.
+
+At full load and TT the estimate is about 55 mW of standard-cell dynamic power,
+under 1 mW of leakage and 27 mW for the SRAMs at 1.5 mW each, about 83 mW or
+120 mA at 0.7 V. The static IR drop limit of 2.5% is 17.5 mV per rail. The M8 and
+M9 straps are sized from a drop run on the first placed design, with the bump
+sources that Chemung-SPGEMM integration notes assume. Standard-cell power at idle
+may be at most 15% of full load, which is close to the ungated clock trunk plus
+leakage, so gates sit high in the tree and the trunk is watched from the first
+clock tree. With two leaves active it may be at most 45%. SLVT cells are kept to
+critical paths and stay under 32% of all cells, and flops and clock buffers are
+LVT.
+
+
+Workloads
+=========
+
+The throughput workload is fixed here before it is measured.
+
+* Each A row has LEAVES nonzeros, whose column indices are distinct and chosen
+  at random among 1,024 B rows. The run has 256 A rows.
+* Each B row has between 16 and 64 nonzeros, uniformly distributed. Its indices
+  are distinct, sorted, and drawn uniformly from a window of 25 x LEAVES columns
+  shared by all rows, so a column that appears in an A row's B rows appears in
+  about two of them on average.
+* Values are random normal numbers with magnitudes between 2\ :sup:`-8` and
+  2\ :sup:`8` and random signs. Special values have runs of their own.
+* The fetch model accepts every request at once. Each fragment's first word
+  follows its request by between 92 and 108 cycles, uniformly distributed.
+  Fragments return in any order, words of different fragments interleave at
+  random, B fill carries at most one word a cycle, and fragments follow rules F1
+  and F2.
+* C out is always ready, the pass-through is quiet and the APB is idle after
+  ENABLE has been set.
+
+The root rate is the number of C beats that carry an element divided by the
+number of cycles from the first A beat accepted to the last C beat. The testbench
+prints it in percent as ``FIGURE root_rate_pct N``, and it must reach 85. Its
+seed is fixed and recorded with the result.
+
+A single-leaf stream, one A row with one nonzero and a B row of 1,000 elements
+under the same fetch model, must leave the root at one element a cycle once the
+leaf's requests ahead have returned. Because the leaf requests ahead only after
+the first fragment has come back full, a gap of up to about 60 cycles follows the
+first 64 elements, and the row's last 512 elements must leave the root in 512
+consecutive cycles.
+
+Power is measured at TT from simulated activity with the pass-through quiet.
+Full load is the throughput workload from its first A beat to its last C beat.
+Partial load feeds A rows of two nonzeros at the full-load run's A-row rate (one
+row offered every T cycles, where T is the full-load run's length divided by its
+256 rows), with the same B rows and fetch model, so that two leaves are active and
+the others only pass end tokens. Idle is 10,000 cycles with both clocks running,
+both resets released, ENABLE set, the block empty since its last C row, no
+transfer on any port and no APB access. The partial and idle figures are each
+compared with the full-load figure of standard-cell power.
