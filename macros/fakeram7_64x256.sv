@@ -1,0 +1,19 @@
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] words [0:63];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      words[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= words[addr_in];
+  end
+
+endmodule
