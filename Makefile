@@ -1,0 +1,187 @@
+TOP := spgemm
+LEAVES ?= 8
+BUILD := build
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/spgemm_func.sdc
+SDC_SHIFT := constraints/spgemm_shift.sdc
+SDC_SHARED := constraints/spgemm_ports.tcl /opt/signoff/sdc.tcl
+DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_FILES := $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml $(wildcard signoff/pending)
+SIM_MODELS := $(sort $(wildcard macros/*.sv tb/cells/*.sv))
+BENCH_FILES := $(DESIGN_JSON) $(shell find tb tests/cases -type f 2>/dev/null | sort)
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQ_DIR := $(BUILD)/eqcheck
+STAMPS := $(BUILD)/stamps
+
+export DESIGN_NAME := $(TOP)
+export SYNTH_NETLIST_FILES := $(SYNTH_NETLIST)
+export SDC_FILE := $(SDC_FUNC)
+export SHIFT_SDC_FILE := $(SDC_SHIFT)
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# what the flow leaves, unless flow/flow.mk names it otherwise
+PNR_DIR ?= $(BUILD)/pnr
+PLACED_DEF ?= $(PNR_DIR)/placed.def
+ROUTED_NETLIST ?= $(PNR_DIR)/final.v
+FINAL_DEF ?= $(PNR_DIR)/final.def
+FINAL_GDS ?= $(PNR_DIR)/final.gds
+PLACE_TARGET ?= place
+ROUTE_TARGET ?= route
+CHECK_FLOORPLAN_RUN ?= $(PNR_RUN) scripts/check_floorplan.tcl
+export PLACED_DEF
+
+# checks that continuous integration runs on every landing
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+TEST_STEPS ?= model signoff-ci synth eqcheck $(PLACE_TARGET) early check-floorplan $(ROUTE_TARGET) eqcheck-route
+
+.PHONY: all synth eqcheck eqcheck-route sim early early-synth check-floorplan signoff signoff-ci model test tools-check clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# A stamp holds the hash of a stage's inputs and changes only with their
+# content, so a stage reruns on new content and never on a new date alone.
+# Arguments: the input files, then words that count too (settings, versions).
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(subst ','"'"',$(strip $(2)))'; sha256sum $(1) /dev/null; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth: FORCE
+	$(call content_stamp,$(RTL) $(SDC_FUNC) $(SDC_SHARED) $(SYNTH_SCRIPT),$(SYNTH_VERSION) LEAVES=$(LEAVES) $(LIB_FILES_SS) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR) $(LEAVES) $(THREADS) $(SDC_FUNC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(call synth_summary,$(SYNTH_DIR))
+
+# equivalence of the netlists with the RTL
+$(STAMPS)/reference: FORCE
+	$(call content_stamp,$(RTL),$(SYNTH_VERSION) LEAVES=$(LEAVES) $(LIB_FILES_SS))
+
+$(EQ_DIR)/reference/ref.v: $(STAMPS)/reference
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	@echo "reference of the RTL in $@"
+	@$(call reference_run,$@,$(@D)/ref.found,$(RTL)) > $(@D)/ref.log 2>&1 || { tail -30 $(@D)/ref.log; exit 1; }
+
+eqcheck: $(EQ_DIR)/synth/passed
+
+$(STAMPS)/eqcheck-synth: $(SYNTH_NETLIST) $(EQ_DIR)/reference/ref.v FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(EQ_DIR)/reference/ref.v $(EQ_SCRIPTS),$(EQ_VERSION) $(EQ_RUN))
+
+$(EQ_DIR)/synth/passed: $(STAMPS)/eqcheck-synth
+	@echo "equivalence of $(SYNTH_NETLIST) with the RTL"
+	@$(EQ_RUN) work $(EQ_DIR)/synth reference $(EQ_DIR)/reference netlist $(SYNTH_NETLIST) stages $(SYNTH_DIR)/stages
+	touch $@
+
+eqcheck-route: $(EQ_DIR)/route/passed
+
+$(STAMPS)/eqcheck-route: $(ROUTED_NETLIST) $(EQ_DIR)/reference/ref.v $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(ROUTED_NETLIST) $(EQ_DIR)/reference/ref.v $(EQ_SCRIPTS),$(EQ_VERSION) $(EQ_RUN))
+
+$(EQ_DIR)/route/passed: $(STAMPS)/eqcheck-route
+	@echo "equivalence of $(ROUTED_NETLIST) with the RTL"
+	@$(EQ_RUN) work $(EQ_DIR)/route reference $(EQ_DIR)/reference netlist $(ROUTED_NETLIST) stages $(SYNTH_DIR)/stages
+	touch $@
+
+# testbench on the RTL
+sim: $(BUILD)/sim/passed
+
+$(STAMPS)/sim: FORCE
+	$(call content_stamp,$(RTL) $(SIM_MODELS) $(BENCH_FILES) $(BENCH_SCRIPT),$(SIM_VERSION))
+
+$(BUILD)/sim/passed: $(STAMPS)/sim
+	rm -rf $(@D)
+	$(BENCH_RUN) $(DESIGN_JSON) $(@D) $(BENCH_TIMEOUT_S) $(SIM_MODELS)
+	touch $@
+
+# sign-off's early checks of the constraints, on the placed design or the
+# synthesized netlist
+early: $(BUILD)/early/passed
+
+$(STAMPS)/early: $(PLACED_DEF) FORCE
+	$(call content_stamp,$(PLACED_DEF) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED) $(SIGNOFF_FILES) $(DESIGN_JSON),$(shell signoff --version 2>&1))
+
+$(BUILD)/early/passed: $(STAMPS)/early
+	rm -rf $(@D)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(@D)
+	touch $@
+
+early-synth: $(BUILD)/early-synth/passed
+
+$(STAMPS)/early-synth: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED) $(SIGNOFF_FILES) $(DESIGN_JSON),$(shell signoff --version 2>&1))
+
+$(BUILD)/early-synth/passed: $(STAMPS)/early-synth
+	rm -rf $(@D)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(@D)
+	touch $@
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/check-floorplan/passed
+
+$(STAMPS)/check-floorplan: $(START_DEF) $(PLACED_DEF) FORCE
+	$(call content_stamp,$(START_DEF) $(PLACED_DEF) $(wildcard scripts/check_floorplan.* flow/*.tcl),$(CHECK_FLOORPLAN_RUN))
+
+$(BUILD)/check-floorplan/passed: $(STAMPS)/check-floorplan
+	mkdir -p $(@D)
+	$(CHECK_FLOORPLAN_RUN)
+	touch $@
+
+# sign-off of the whole level
+signoff: $(BUILD)/signoff/passed
+
+$(STAMPS)/signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RTL) $(SIM_MODELS) $(BENCH_FILES) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED) $(SIGNOFF_FILES),$(shell signoff --version 2>&1))
+
+$(BUILD)/signoff/passed: $(STAMPS)/signoff
+	signoff run $(SIGNOFF_CONFIG)
+	touch $@
+
+signoff-ci: $(BUILD)/signoff-ci/passed
+
+$(STAMPS)/signoff-ci: FORCE
+	$(call content_stamp,$(RTL) $(SIM_MODELS) $(BENCH_FILES) $(SIGNOFF_FILES),$(CI_SIGNOFF_CHECKS) $(shell signoff --version 2>&1))
+
+$(BUILD)/signoff-ci/passed: $(STAMPS)/signoff-ci
+	rm -rf $(@D)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(@D)
+	touch $@
+
+# reference model
+model:
+	python3 -m pytest -q tests
+
+# Every step runs, so that one failure does not hide the next, and the run
+# ends with a count of steps passed and failed.
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "test steps: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+tools-check:
+	@for tool in $(TOOLS) signoff tclsh python3; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "$(SYNTH_VERSION)"; echo "$(PNR_VERSION)"; echo "$(SIM_VERSION)"; echo "$(EQ_VERSION)"
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BUILD)/sim $(BUILD)/early $(BUILD)/early-synth $(BUILD)/check-floorplan $(BUILD)/signoff $(BUILD)/signoff-ci $(STAMPS)
+
+FORCE:

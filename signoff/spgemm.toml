@@ -1,0 +1,65 @@
+include = "signoff/spgemm.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/spgemm.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spgemm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spgemm_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after placement, so scan exists only in the layout"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "core reset from outside, through a two-flop synchronizer into clk and another into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+reason = "APB reset from outside, through a two-flop synchronizer into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.request", "regs.acknowledge"]
+reason = "request and acknowledge of the four-phase APB handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.request_address", "apb.request_data", "apb.request_strobe", "apb.request_write"]
+reason = "held in pclk flops from before the request rises until the acknowledge falls, and read by the core only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.response_data"]
+to = ["apb.prdata"]
+reason = "held in clk flops from before the acknowledge rises until the request falls, and loaded by the bus side only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+reason = "scan_en is timed against clk and also reaches the pclk clock gates and flops, but it changes only between shift and capture while the clocks are stopped"
