@@ -1,0 +1,39 @@
+# layout stages, each reading the database of the one before
+PNR_DIR := $(BUILD)/pnr
+PNR_STAGES := floorplan scan_swap macros pins pdn place
+START_DEF := $(PNR_DIR)/pdn.def
+PLACED_DEF := $(PNR_DIR)/placed.def
+LAYOUT_PICTURE := $(PNR_DIR)/placed.png
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# the check runs on the design before placement, for the starting
+# utilization, and again on the placed design
+CHECK_FLOORPLAN_RUN = CHECK_DEF=$(START_DEF) $(PNR_RUN) scripts/check_floorplan.tcl \
+  && CHECK_DEF=$(PLACED_DEF) $(PNR_RUN) scripts/check_floorplan.tcl
+
+.PHONY: floorplan place picture
+
+floorplan: $(START_DEF)
+place: $(PLACED_DEF)
+picture: $(LAYOUT_PICTURE)
+
+$(STAMPS)/pnr: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(SDC_FUNC) $(SDC_SHARED) flow/settings.tcl flow/common.tcl $(foreach stage,$(PNR_STAGES),flow/$(stage).tcl),$(PNR_VERSION) $(PNR_RUN) $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
+
+$(PNR_DIR)/floorplan.odb: $(STAMPS)/pnr
+$(PNR_DIR)/scan_swap.odb: $(PNR_DIR)/floorplan.odb
+$(PNR_DIR)/macros.odb: $(PNR_DIR)/scan_swap.odb
+$(PNR_DIR)/pins.odb: $(PNR_DIR)/macros.odb
+$(PNR_DIR)/pdn.odb: $(PNR_DIR)/pins.odb
+$(PNR_DIR)/place.odb: $(PNR_DIR)/pdn.odb
+
+$(PNR_DIR)/%.odb:
+	@mkdir -p $(@D)
+	RESULTS_DIR=$(PNR_DIR) $(PNR_RUN) flow/$*.tcl > $(PNR_DIR)/$*.log 2>&1 || { tail -30 $(PNR_DIR)/$*.log; exit 1; }
+	@grep -h '^floorplan:\|^scan swap:\|^macros: [0-9]\|^pins:\|^place:' $(PNR_DIR)/$*.log || true
+
+$(START_DEF): $(PNR_DIR)/pdn.odb ;
+$(PLACED_DEF): $(PNR_DIR)/place.odb ;
+
+$(LAYOUT_PICTURE): $(PLACED_DEF) flow/picture.tcl
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(abspath $@) $(PICTURE_RUN) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }

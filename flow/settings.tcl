@@ -1,0 +1,91 @@
+# platform
+set platform_dir $::env(PLATFORM_DIR)
+set site asap7sc7p5t
+set threads 8
+
+# floorplan
+# The core is sized from the linked netlist: its standard-cell area, with every
+# DFFHQN counted at the area of its SDFH scan twin, plus the macros, must fill
+# the core to the utilization below. Nothing here fixes the die itself.
+set utilization 0.62
+set aspect 1.5
+set core_margin 2.16
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# macros
+set bank_master fakeram7_64x256
+set queue_master fakeregfile_64x64
+set fifo_master fakeregfile_128x64
+set bank_pattern {^leaves\[(\d+)\]\.leaf\.bank\[(\d+)\]\.}
+set macro_halo 2.16
+set west_strip 14.0
+set east_strip 23.0
+set north_margin 4.32
+set back_to_back_gap 0.0
+set min_channel 16.0
+
+# bank slot of each leaf as {row channel}, rows counted from the south and
+# channels from the west; slot {2 1} holds the A queue and its neighbours
+set bank_slots {{0 0} {1 0} {2 0} {1 1} {0 1} {0 2} {1 2} {2 2}}
+set north_slot {2 1}
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_spacing_tracks 2
+set north_ports {a_* b_*}
+set south_ports {c_* p* clk rst_n scan_*}
+set west_ports {thru_in_*}
+set east_ports {thru_out_*}
+set c_out_span 80.0
+
+# power grid
+# The M9 straps carry each net every 10 um, VDD and VSS 5 um apart, so that
+# with the bumps of each net on a 50 um pitch and the two nets 25 um apart
+# every bump column has a strap of its net under it. The M8 straps are narrow
+# and each lies on a rail of its own net (rails every 0.27 um, VSS on even
+# rows of the core): the stacks from the rails to M9 pass through M8, and a
+# wider strap, or one off its rail, would short the other net's stacks.
+# The stacks keep their metal to the minimum width and two cuts at most, or
+# a stack as wide as the M9 strap shuts in the pins of the cells below it.
+set rail_width 0.018
+set m9_width 1.6
+set m9_pitch 10.0
+set m9_offset 2.5
+set m8_width 0.36
+set m8_pitch 1.62
+set m8_offset 0.54
+set m8_spacing 0.45
+set stack_cut_pitch 0.114
+set stack_columns 2
+set stack_min_width_layers {M3 M4 M5 M6 M7 M8}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# placement
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set place_density 0.60
+set region_density_limit 0.60
+set fenced_regions {west east}
+set fence_lane 4.32
+set mouth_depth 10.8
+
+# Cells go to the plan's regions by instance name. Rules are tried in order and
+# the first match wins; a number captured by the pattern is the leaf whose
+# channel takes the cell. Logic without a name of its own goes with the
+# registers that it feeds.
+set region_rules {
+  south   {^leaves\[(\d+)\]\.leaf\.(?:multiply|out_|gate_link|tasks)}
+  channel {^leaves\[(\d+)\]\.leaf\.}
+  channel {^fill\.channel\[(\d+)\]\.}
+  north   {^(?:a_queue|sequencer|request_arbiter|fill)\.}
+  west    {^thru\.(?:data_first|first_gate|valid_first|valid_gate)}
+  east    {^thru\.}
+  south   {^(?:nodes|c_fifo|regs|apb|resets)}
+}

@@ -1,0 +1,382 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set target_utilization 0.62
+set target_aspect 1.5
+set target_signal_top M7
+set target_power_layers {M8 M9}
+set scan_chain_count 16
+
+set failures 0
+proc verdict {item ok text} {
+  puts [format "%s %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+# settings
+verdict settings [expr {$utilization == $target_utilization && $aspect == $target_aspect}] \
+  "utilization $utilization, aspect $aspect"
+set signal_top [lindex [split $signal_layers -] end]
+verdict settings [expr {$signal_top eq $target_signal_top && $top_signal_layer eq $target_signal_top}] \
+  "signal layers $signal_layers"
+verdict settings [expr {$macro_halo > 0}] "macro halo $macro_halo um"
+
+# outline
+set core [$block getCoreArea]
+set core_aspect [expr {double([$core dx]) / [$core dy]}]
+verdict outline [expr {abs($core_aspect - $target_aspect) < 0.01}] \
+  [format "core %.3f x %.3f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $core_aspect]
+
+# cells, taps and macros
+set cell_area 0.0
+set macro_area 0.0
+set unplaced 0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![string match *WELLTAP* [$master getType]] && ![string match *ENDCAP* [$master getType]]} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+}
+set placed [expr {$unplaced == 0}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used [expr {($cell_area + $macro_area) / $core_area}]
+if {$placed} {
+  puts [format "NOTE utilization %.1f%% as placed (cells %.0f um2, macros %.0f um2)" \
+          [expr {100 * $used}] $cell_area $macro_area]
+} else {
+  verdict utilization [expr {abs($used - $target_utilization) < 0.01}] \
+    [format "%.2f%% at the start (cells %.0f um2, macros %.0f um2)" [expr {100 * $used}] $cell_area $macro_area]
+}
+
+# macros: placed and fixed, never turned, banks mirrored west of their channel
+set banks {}
+set turned {}
+foreach inst $macros {
+  if {![$inst isFixed] || [$inst getOrient] ni {R0 MY}} {
+    lappend turned "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]"
+  }
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    lappend banks $inst
+  }
+}
+verdict macro [expr {[llength $macros] > 0 && [llength $turned] == 0}] \
+  "[llength $macros] macros, [llength $turned] unfixed or turned [lrange $turned 0 2]"
+
+set gaps {}
+set strays {}
+foreach inst $banks {
+  set box [$inst getBBox]
+  set facing {}
+  foreach other $banks {
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin]} {
+      continue
+    }
+    if {[$inst getOrient] eq "MY" && [$other getOrient] eq "R0" && [$other_box xMin] > [$box xMax]} {
+      lappend facing [um [expr {[$other_box xMin] - [$box xMax]}]]
+    }
+    if {[$inst getOrient] eq "R0" && [$other getOrient] eq "MY" && [$other_box xMax] < [$box xMin]} {
+      lappend facing [um [expr {[$box xMin] - [$other_box xMax]}]]
+    }
+  }
+  set gap [expr {[llength $facing] > 0 ? [tcl::mathfunc::min {*}$facing] : 0}]
+  lappend gaps $gap
+  if {$gap < $min_channel || $gap >= 2 * $min_channel} {
+    lappend strays [format "%s %.2f um" [$inst getName] $gap]
+  }
+}
+verdict channel [expr {[llength $banks] > 0 && [llength $strays] == 0}] \
+  [format "%d banks face channels of %.2f to %.2f um across, %d do not %s" [llength $banks] \
+     [lindex [lsort -real $gaps] 0] [lindex [lsort -real $gaps] end] [llength $strays] [lrange $strays 0 2]]
+
+# keep-outs: no row and no cell within the halo of a macro
+set halo [expr {int(round($macro_halo * $dbu)) - 1}]
+set keepouts {}
+foreach inst $macros {
+  set rect [[$inst getBBox] getBox]
+  set keepout [odb::Rect]
+  $keepout init [expr {[$rect xMin] - $halo}] [expr {[$rect yMin] - $halo}] \
+    [expr {[$rect xMax] + $halo}] [expr {[$rect yMax] + $halo}]
+  lappend keepouts [list [$inst getName] $keepout]
+}
+set intruders {}
+foreach row [$block getRows] {
+  foreach keepout $keepouts {
+    if {[[lindex $keepout 1] overlaps [$row getBBox]]} {
+      lappend intruders "row [$row getName] at [lindex $keepout 0]"
+    }
+  }
+}
+if {$placed} {
+  foreach inst $cells {
+    set rect [[$inst getBBox] getBox]
+    foreach keepout $keepouts {
+      if {[[lindex $keepout 1] overlaps $rect]} {
+        lappend intruders "[$inst getName] at [lindex $keepout 0]"
+      }
+    }
+  }
+}
+verdict keepout [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] rows or cells within $macro_halo um of a macro [lrange $intruders 0 2]"
+
+# pins on their edges, on signal layers
+set die [$block getDieArea]
+set sides [dict create north $north_ports south $south_ports west $west_ports east $east_ports]
+set misplaced {}
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr count
+  set name [$bterm getName]
+  set wanted {}
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend wanted $side
+      }
+    }
+  }
+  set box [$bterm getBBox]
+  set side [expr {[$box yMax] == [$die yMax] ? "north" :
+                  [$box yMin] == [$die yMin] ? "south" :
+                  [$box xMin] == [$die xMin] ? "west" :
+                  [$box xMax] == [$die xMax] ? "east" : "inside"}]
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      lappend layers [[$pin_box getTechLayer] getRoutingLevel]
+    }
+  }
+  set top_level [[$tech findLayer $target_signal_top] getRoutingLevel]
+  if {[llength $wanted] != 1 || $side ne [lindex $wanted 0] || [tcl::mathfunc::max 0 {*}$layers] > $top_level} {
+    lappend misplaced "$name on $side for $wanted"
+  }
+}
+verdict pins [expr {$count > 0 && [llength $misplaced] == 0}] \
+  "$count ports, [llength $misplaced] off their edge or layer [lrange $misplaced 0 2]"
+
+# supply straps on M8 and M9, rails on M1 and M2, signal wires up to M7
+set strap_layers {}
+set rail_layers {}
+foreach net {VDD VSS} {
+  set supply [$block findNet $net]
+  if {$supply eq "NULL"} {
+    verdict grid 0 "no $net net"
+    continue
+  }
+  foreach swire [$supply getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      switch [$box getWireShapeType] {
+        STRIPE {
+          dict incr strap_layers $layer
+        }
+        FOLLOWPIN {
+          dict incr rail_layers $layer
+        }
+      }
+    }
+  }
+}
+verdict grid [expr {[llength $strap_layers] > 0 && [lsort [dict keys $strap_layers]] eq $target_power_layers}] \
+  "straps on [lsort [dict keys $strap_layers]]"
+verdict grid [expr {[lsort [dict keys $rail_layers]] eq {M1 M2}}] "rails on [lsort [dict keys $rail_layers]]"
+set high_wires 0
+set top_level [[$tech findLayer $target_signal_top] getRoutingLevel]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      incr high_wires
+      break
+    }
+  }
+}
+verdict layers [expr {$high_wires == 0}] "$high_wires signal nets above $target_signal_top"
+
+# scan: no plain flop, and every SE fed from scan_en through an even number of inverters
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach bterm [$net getBTerms] {
+    return [list port [$bterm getName]]
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [list pin $other]
+    }
+  }
+  return {}
+}
+
+proc scan_enable_parity {iterm} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [driver_of $iterm] kind source
+    if {$kind eq "port"} {
+      return [expr {$source eq "scan_en" ? $inversions % 2 : -1}]
+    }
+    if {$kind ne "pin"} {
+      return -1
+    }
+    set cell [[[$source getInst] getMaster] getName]
+    if {[regexp {INV} $cell]} {
+      incr inversions
+    } elseif {![regexp {BUF|^HB} $cell]} {
+      return -1
+    }
+    set iterm [[$source getInst] findITerm A]
+  }
+  return -1
+}
+
+set plain {}
+set flops {}
+foreach inst $cells {
+  set cell [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL|SDFL)} $cell]} {
+    lappend plain "[$inst getName] ($cell)"
+  } elseif {[string match SDFH* $cell]} {
+    lappend flops $inst
+  }
+}
+verdict scan [expr {[llength $plain] == 0}] "[llength $flops] scan flops, [llength $plain] plain [lrange $plain 0 2]"
+set wrong_enable 0
+foreach flop $flops {
+  if {[scan_enable_parity [$flop findITerm SE]] != 0} {
+    incr wrong_enable
+  }
+}
+verdict scan [expr {[llength $flops] > 0 && $wrong_enable == 0}] "$wrong_enable SE pins not driven by scan_en"
+
+# chains: each SI fed from scan_in or the QN of the flop before, through
+# buffers; each chain ends on its scan_out
+proc next_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {[regexp {BUF|^HB|INV} $cell]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend loads {*}[next_loads [$output getNet]]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads [list flop [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend loads [list port [$bterm getName]]
+    }
+  }
+  return $loads
+}
+
+proc shift_source {flop} {
+  set iterm [$flop findITerm SI]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [driver_of $iterm] kind source
+    if {$kind ne "pin"} {
+      return {}
+    }
+    set inst [$source getInst]
+    set cell [[$inst getMaster] getName]
+    if {![regexp {BUF|^HB|INV} $cell]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+  }
+  return {}
+}
+
+set looped 0
+foreach flop $flops {
+  if {[shift_source $flop] eq $flop} {
+    incr looped
+  }
+}
+set want_chains [expr {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)}]
+# Until the chains are stitched each SI loops on its own QN; CHECK_CHAINS=1
+# then asks for whole chains.
+if {$looped == [llength $flops] && !$want_chains} {
+  verdict chains [expr {$looped > 0}] "not stitched yet: each of $looped SI pins loops on its own QN"
+} else {
+  set visited [dict create]
+  set chains 0
+  set broken {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      lappend broken "scan_in\[$chain\] missing"
+      continue
+    }
+    set loads [next_loads [$port getNet]]
+    set length 0
+    while {1} {
+      set flop_loads [lsearch -all -inline -index 0 $loads flop]
+      set port_loads [lsearch -all -inline -index 0 $loads port]
+      if {[llength $flop_loads] == 0 && $port_loads eq [list [list port "scan_out\[$chain\]"]]} {
+        incr chains
+        break
+      }
+      if {[llength $flop_loads] != 1 || [llength $port_loads] != 0} {
+        lappend broken "chain $chain forks or stops after $length flops"
+        break
+      }
+      set flop [lindex $flop_loads 0 1]
+      if {[dict exists $visited $flop]} {
+        lappend broken "chain $chain meets [$flop getName] twice"
+        break
+      }
+      dict set visited $flop $chain
+      incr length
+      set loads [next_loads [[$flop findITerm QN] getNet]]
+    }
+  }
+  verdict chains [expr {$chains == $scan_chain_count && [dict size $visited] == [llength $flops]}] \
+    "$chains of $scan_chain_count chains whole, [dict size $visited] of [llength $flops] flops on them [lrange $broken 0 2]"
+}
+
+puts "check_floorplan: $failures failed on $::env(CHECK_DEF)"
+exit [expr {$failures > 0}]
