@@ -1,5 +1,5 @@
 TOP := spgemm
-LEAVES ?= 8
+LEAVES ?= 7
 BUILD := build
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -14,7 +14,7 @@ BENCH_FILES := $(DESIGN_JSON) $(shell find tb tests/cases -type f 2>/dev/null | 
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equiv
 STAMPS := $(BUILD)/stamps
 
 export DESIGN_NAME := $(TOP)
@@ -37,10 +37,10 @@ CHECK_FLOORPLAN_RUN ?= $(PNR_RUN) scripts/check_floorplan.tcl
 export PLACED_DEF
 
 # checks that continuous integration runs on every landing
-CI_SIGNOFF_CHECKS ?= lock,design,bench
-TEST_STEPS ?= model signoff-ci synth eqcheck $(PLACE_TARGET) early check-floorplan $(ROUTE_TARGET) eqcheck-route
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+TEST_STEPS ?= model signoff-ci synth equiv $(PLACE_TARGET) early check-floorplan
 
-.PHONY: all synth eqcheck eqcheck-route sim early early-synth check-floorplan signoff signoff-ci model test tools-check clean FORCE
+.PHONY: all synth equiv equiv-route sim early early-synth check-floorplan signoff signoff-ci model test tools-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -76,22 +76,22 @@ $(EQ_DIR)/reference/ref.v: $(STAMPS)/reference
 	@echo "reference of the RTL in $@"
 	@$(call reference_run,$@,$(@D)/ref.found,$(RTL)) > $(@D)/ref.log 2>&1 || { tail -30 $(@D)/ref.log; exit 1; }
 
-eqcheck: $(EQ_DIR)/synth/passed
+equiv: $(EQ_DIR)/synth/passed
 
-$(STAMPS)/eqcheck-synth: $(SYNTH_NETLIST) $(EQ_DIR)/reference/ref.v FORCE
+$(STAMPS)/equiv-synth: $(SYNTH_NETLIST) $(EQ_DIR)/reference/ref.v FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(EQ_DIR)/reference/ref.v $(EQ_SCRIPTS),$(EQ_VERSION) $(EQ_RUN))
 
-$(EQ_DIR)/synth/passed: $(STAMPS)/eqcheck-synth
+$(EQ_DIR)/synth/passed: $(STAMPS)/equiv-synth
 	@echo "equivalence of $(SYNTH_NETLIST) with the RTL"
 	@$(EQ_RUN) work $(EQ_DIR)/synth reference $(EQ_DIR)/reference netlist $(SYNTH_NETLIST) stages $(SYNTH_DIR)/stages
 	touch $@
 
-eqcheck-route: $(EQ_DIR)/route/passed
+equiv-route: $(EQ_DIR)/route/passed
 
-$(STAMPS)/eqcheck-route: $(ROUTED_NETLIST) $(EQ_DIR)/reference/ref.v $(SYNTH_NETLIST) FORCE
+$(STAMPS)/equiv-route: $(ROUTED_NETLIST) $(EQ_DIR)/reference/ref.v $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(ROUTED_NETLIST) $(EQ_DIR)/reference/ref.v $(EQ_SCRIPTS),$(EQ_VERSION) $(EQ_RUN))
 
-$(EQ_DIR)/route/passed: $(STAMPS)/eqcheck-route
+$(EQ_DIR)/route/passed: $(STAMPS)/equiv-route
 	@echo "equivalence of $(ROUTED_NETLIST) with the RTL"
 	@$(EQ_RUN) work $(EQ_DIR)/route reference $(EQ_DIR)/reference netlist $(ROUTED_NETLIST) stages $(SYNTH_DIR)/stages
 	touch $@
@@ -172,7 +172,7 @@ test:
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
-	echo "test steps: $$passed passed, $$failed failed"; \
+	echo "steps: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 tools-check:

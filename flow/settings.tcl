@@ -19,8 +19,8 @@ set queue_master fakeregfile_64x64
 set fifo_master fakeregfile_128x64
 set bank_pattern {^leaves\[(\d+)\]\.leaf\.bank\[(\d+)\]\.}
 set macro_halo 2.16
-set west_strip 14.0
-set east_strip 23.0
+set west_strip 8.0
+set east_strip 12.0
 set north_margin 4.32
 set back_to_back_gap 0.0
 set min_channel 16.0
@@ -73,7 +73,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set place_density 0.60
 set region_density_limit 0.60
 set fenced_regions {west east}
-set fence_lane 4.32
+set fence_lane 2.16
 set mouth_depth 10.8
 
 # Cells go to the plan's regions by instance name. Rules are tried in order and

@@ -1,5 +1,5 @@
 module spgemm #(
-  parameter int LEAVES = 8
+  parameter int LEAVES = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,

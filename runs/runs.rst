@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is the worst setup slack at SS with
+5% derates and 25 ps of setup uncertainty; hold, overflow and DRC wait for the
+clock tree and routing. Area is the standard-cell area after repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LEAVES
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r001
+     - 8, 7, 6
+     - synthesis
+     - -274 (ideal, unbuffered)
+     -
+     -
+     -
+     -
+     - 33,696 at 7
+     - r001_synthesis.rst
+   * - r002a
+     - 8
+     - placement, scan_en free
+     - -257
+     - -71,303
+     - not run
+     - not run
+     - not run
+     - 42,563
+     - r002_placement_8_leaves.rst
+   * - r002b
+     - 8
+     - placement
+     - -21
+     - -30
+     - not run
+     - not run
+     - not run
+     - 42,305
+     - r002_placement_8_leaves.rst
+   * - r003
+     - 7
+     - placement
+     - +9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 37,242
+     - r003_placement_7_leaves.rst
