@@ -31,12 +31,12 @@ module spgemm_leaf_drain #(
 
   logic              clock_control;
   logic              clock_select;
-  logic [1:0]        entry_valid;
-  logic [1:0][255:0] entry_data;
-  logic [2:0]        entry_count [2];
-  logic [1:0]        entry_end;
-  logic              write_pointer;
-  logic              read_pointer;
+  logic [2:0]        entry_valid;
+  logic [2:0][255:0] entry_data;
+  logic [2:0]        entry_count [3];
+  logic [2:0]        entry_end;
+  logic [1:0]        write_pointer;
+  logic [1:0]        read_pointer;
   logic [2:0]        element;
   logic              have_previous;
   logic [31:0]       previous_index;
@@ -77,13 +77,15 @@ module spgemm_leaf_drain #(
   );
 
   // read buffer
-  for (genvar i = 0; i < 2; i++) begin : entry
+  // three words let a read wait six cycles for a bank that fill writes hold,
+  // because fragments interleaved in step can hold one bank three cycles or more
+  for (genvar i = 0; i < 3; i++) begin : entry
     logic         clock_entry;
     logic [255:0] data;
 
     spgemm_clock_gate gate_entry (
       .clk_in      (clk),
-      .enable      ((pending_valid & pending_data & (write_pointer == 1'(i))) | rst),
+      .enable      ((pending_valid & pending_data & (write_pointer == 2'(i))) | rst),
       .test_enable (scan_en),
       .clk_out     (clock_entry)
     );
@@ -95,15 +97,15 @@ module spgemm_leaf_drain #(
     assign entry_data[i] = data;
   end
 
-  assign buffer_count = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
+  assign buffer_count = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]} + {1'b0, entry_valid[2]};
   assign drain_busy = (|entry_valid) | select_valid;
   assign credit_full = credit_count == 4'(OUT_CREDITS);
 
   // element select
-  assign head_valid = entry_valid[read_pointer];
-  assign head_data = entry_data[read_pointer];
-  assign head_count = entry_count[read_pointer];
-  assign head_end = entry_end[read_pointer];
+  assign head_valid = read_pointer[1] ? entry_valid[2] : entry_valid[read_pointer[0]];
+  assign head_data = read_pointer[1] ? entry_data[2] : entry_data[read_pointer[0]];
+  assign head_count = read_pointer[1] ? entry_count[2] : entry_count[read_pointer[0]];
+  assign head_end = read_pointer[1] ? entry_end[2] : entry_end[read_pointer[0]];
   assign head_element = head_data[element[1:0]*64 +: 64];
   assign index = head_element[63:32];
   assign value = head_element[31:0];
@@ -125,9 +127,9 @@ module spgemm_leaf_drain #(
   // buffer control
   always_ff @(posedge clock_control) begin
     if (rst) begin
-      entry_valid <= 2'b00;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      entry_valid <= 3'b000;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
       element <= 3'd0;
       have_previous <= 1'b0;
       select_valid <= 1'b0;
@@ -140,18 +142,18 @@ module spgemm_leaf_drain #(
       err_unsorted <= element_available & ~reserved & unsorted;
 
       if (pending_valid) begin
-        write_pointer <= ~write_pointer;
+        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
       end
-      for (int i = 0; i < 2; i++) begin
-        if (pending_valid && (write_pointer == 1'(i))) begin
+      for (int i = 0; i < 3; i++) begin
+        if (pending_valid && (write_pointer == 2'(i))) begin
           entry_valid[i] <= 1'b1;
-        end else if (pop && (read_pointer == 1'(i))) begin
+        end else if (pop && (read_pointer == 2'(i))) begin
           entry_valid[i] <= 1'b0;
         end
       end
 
       if (pop) begin
-        read_pointer <= ~read_pointer;
+        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
         element <= 3'd0;
       end else if (take_element) begin
         element <= element + 3'd1;

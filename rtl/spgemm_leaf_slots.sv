@@ -152,7 +152,7 @@ module spgemm_leaf_slots (
   assign lookup = read_task_valid & ~read_task_empty & ~read_hit;
 
   // bank read
-  assign room = ({1'b0, buffer_count} + {1'b0, pending_valid}) < 3'd2;
+  assign room = ({1'b0, buffer_count} + {1'b0, pending_valid}) < 3'd3;
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       available_slot[s] = word_count[s] != {1'b0, read_word};
