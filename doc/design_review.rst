@@ -6,7 +6,8 @@ The table keeps the findings of the Chemung-SPGEMM design review (R1 to R12) and
 of the second review of the plan (S1 to S4). Each row gives the failing case, its
 severity, the fix now in the design or the reason for none, and the test or run
 that covers it. Tests are runs of the top-level testbench, named by their
-``test`` argument. A finding stays open until its test or run exists and passes.
+``test`` argument, and runs of the flow are named by their records. A finding
+stays open until its test or run exists and passes, and is then closed.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +27,10 @@ that covers it. Tests are runs of the top-level testbench, named by their
      - High
      - Each bank holds slots of 16 words, eight per leaf. A leaf keeps up to four
        requests in flight into reserved slots and queues four tasks. Fill writes
-       take the bank port ahead of reads, behind a read buffer of two words.
-     - test=workload (root_rate_pct at least 85), test=throughput (B rows of 16,
-       high index sharing, A rows of one and two nonzeros)
-     - Open
+       take the bank port ahead of reads, behind a read buffer of three words.
+     - test=workload (root_rate_pct 98 against 85), test=throughput (B rows of
+       16, high index sharing, A rows of one and two nonzeros)
+     - Closed
    * - R2
      - A leaf of 5,500 cells in a channel slot of 20 x 46.8 um starts at 73%, and
        at 84% with a fill register or a pass-through stage beside it, before
@@ -38,9 +39,9 @@ that covers it. Tests are runs of the top-level testbench, named by their
      - Only the leaf's bank side and fill register stay in the channel. The
        multipliers and links move to the south strip, the pass-through stages to
        the west and east strips, and every region starts at no more than 60%.
-     - First synthesis r001 (region estimates), first placement r002 (density of
-       each region)
-     - Open
+     - Run r003 (density of each region at the start of placement, every one
+       under 60%)
+     - Closed
    * - R3
      - At about 86 mW over 0.058 mm\ :sup:`2`, one source point per bump on a
        50 um grid with the two rails alternating gives each rail one bump per
@@ -48,10 +49,9 @@ that covers it. Tests are runs of the top-level testbench, named by their
      - High
      - Each rail is assumed on its own 50 um pitch, the rails offset by 25 um, with
        source points along the M9 straps under each 16 um pad. The integration
-       notes state the assumption, and the M8 and M9 straps are sized from a drop
-       run at placement.
-     - Early drop run at first placement r002, signoff ir on the first routed
-       layout
+       notes state the assumption, and a static drop run checks the M8 and M9
+       straps.
+     - Static drop on the first routed layout, which does not exist yet
      - Open
    * - R4
      - Gate enables come from registered idle signals, so during reset the flops
@@ -62,8 +62,8 @@ that covers it. Tests are runs of the top-level testbench, named by their
      - Every gate enable is ORed with its domain's synchronized reset, and the
        minimum reset length counts the gate's latch.
      - test=resets (both resets together from a random state and from all ones,
-       block idle), four-state reset simulation from all unknown with the gates
-       off
+       block idle) passes. The four-state reset simulation from all unknown with
+       the gates off is not written yet.
      - Open
    * - R5
      - A leaf requests row 17, rst_n is asserted, and after the reset the leaf
@@ -75,7 +75,7 @@ that covers it. Tests are runs of the top-level testbench, named by their
        slot, and a word for a slot with no open request is dropped and counted.
      - test=resets (rst_n alone in mid-traffic, with the fetch model following the
        rule), test=errors (stray words, their counter and the C rows)
-     - Open
+     - Closed
    * - R6
      - The credit round trip of a link with a three-stage adder exceeds six
        cycles, so FIFOs of six entries carry less than one element a cycle. A
@@ -85,8 +85,8 @@ that covers it. Tests are runs of the top-level testbench, named by their
      - Each link's round trip is counted cycle by cycle in the specification, and
        its FIFO is one entry deeper (eight entries).
      - test=single_leaf (one nonzero with a B row of 1,000 elements at one element
-       a cycle), test=throughput (run of equal indices at the root)
-     - Open
+       a cycle after the ramp, and a run of equal indices at the root)
+     - Closed
    * - R7
      - A B row of 300 is answered with 16 words and no row end for fragment 0,
        and fragment 1 is then requested at element 256, so elements 64 to 255
@@ -96,9 +96,8 @@ that covers it. Tests are runs of the top-level testbench, named by their
        stops short only at the row end, so each start is 64 elements after the
        one before. A fragment that stops short without the row end is reported,
        its missing elements are treated as absent, and the row still ends.
-     - test=single_leaf and test=workload (long rows in full fragments),
-       test=errors (short fragment)
-     - Open
+     - Rule F1 in the fetch model of every run, test=errors (short fragment)
+     - Closed
    * - R8
      - rst_n falls just after a clk edge, the synchronizer asserts the core reset
        two edges later, and a registered a_in_ready falls only one edge after
@@ -109,15 +108,15 @@ that covers it. Tests are runs of the top-level testbench, named by their
        falling.
      - test=resets (rst_n falling in each phase of clk with valid held high on
        every input)
-     - Open
+     - Closed
    * - R9
      - 0x00800001 x 0x3F7FFFFE is exactly (1 - 2\ :sup:`-46`) x 2\ :sup:`-126`.
        Flushing before rounding gives 0x00000000, after rounding 0x00800000.
      - Medium
      - Tininess is detected after rounding.
-     - test=special (the pair and its neighbours, in the model and the
-       testbench)
-     - Open
+     - Model tests test_tininess_after_rounding and test_tininess_neighbours,
+       test=special (the pair and its neighbours in the testbench)
+     - Closed
    * - R10
      - If leaves and nodes come out 20% over the estimate, seven leaves are
        nearest 85,000 cells and the workload's rows of eight no longer fit the
@@ -127,9 +126,9 @@ that covers it. Tests are runs of the top-level testbench, named by their
        the first placement, and the workload and tests follow LEAVES. A row
        longer than LEAVES keeps its first LEAVES nonzeros, drops the rest, still
        gives its C row and is counted as an error.
-     - test=errors (long A row), first synthesis r001 and first placement r002
-       (cell counts for each LEAVES tried)
-     - Open
+     - Run r001 (cell counts for each LEAVES tried and the growth measured in
+       run r002, LEAVES set to 7), test=errors (long A row)
+     - Closed
    * - R11
      - Each output element passes one multiply and three nodes however many leaves
        are active, so two leaves at the full root rate draw 60 to 85% of the
@@ -138,7 +137,7 @@ that covers it. Tests are runs of the top-level testbench, named by their
      - Partial load is defined as A rows of two nonzeros at the full-load run's
        A-row rate.
      - test=idle, test=partial and test=workload activity, power reports on the
-       final netlist
+       final netlist. The power script has not been run yet.
      - Open
    * - R12
      - Buffers at FF have about 0.6 of their SS delay, so a macro clock tap of
@@ -148,7 +147,8 @@ that covers it. Tests are runs of the top-level testbench, named by their
      - The tap is at least 50 ps at FF (about 80 ps at SS), the macros' clock
        branch is built by hand, and the write and address paths give up that
        time.
-     - Hold at FF on every macro input after the first clock tree
+     - Hold at FF on every macro input after the first clock tree, which is not
+       built yet
      - Open
    * - S1
      - rst_n of this engine is asserted while its west neighbour sends results.
@@ -158,9 +158,9 @@ that covers it. Tests are runs of the top-level testbench, named by their
      - The pass-through flops have no reset and keep running through rst_n.
        After power-up thru_out_valid is unknown until thru_in_valid has been low
        for three cycles, which the integration notes state.
-     - test=thru (latency of three cycles, with rst_n asserted in mid-stream),
-       test=resets
-     - Open
+     - test=resets (pass-through traffic across rst_n), test=thru (latency of
+       three cycles, with rst_n asserted in mid-stream)
+     - Closed
    * - S2
      - A single leaf streams a B row of 1,000 elements. Since a fragment could end
        anywhere short of 64 elements, the next start was known only when the
@@ -170,8 +170,8 @@ that covers it. Tests are runs of the top-level testbench, named by their
      - Rule F1 makes every fragment 64 elements long except at the row end, and
        rule F2 answers a start past the row end with one empty word. The leaf
        requests further starts ahead once a fragment has come back full.
-     - test=single_leaf, test=workload, test=errors (short fragment)
-     - Open
+     - test=single_leaf
+     - Closed
    * - S3
      - With a slot in one bank, a fragment's 16-word burst holds that bank's port
        for 16 cycles. A leaf draining another slot of the same bank at one
@@ -181,8 +181,11 @@ that covers it. Tests are runs of the top-level testbench, named by their
      - Slots are striped over the leaf's two banks, word w of slot s at address
        8s + floor(w/2) of bank (w mod 2), so a burst alternates banks and holds
        off a read by at most one cycle.
-     - test=single_leaf, test=throughput
-     - Open
+       Interleaved fragments for one leaf can still hold a bank for up to four
+       cycles, so the read buffer holds three words (run r004).
+     - test=single_leaf, test=throughput, and test=single_leaf over seeds 1 to
+       100 (run r004), which found a one-cycle gap with a two-word buffer
+     - Closed
    * - S4
      - An empty partial C row of a split A row comes back as a B row whose only
        element has the reserved index. Treated as an error, it raises an error
@@ -192,4 +195,4 @@ that covers it. Tests are runs of the top-level testbench, named by their
      - The leaf drops a B element with the reserved index without an error and
        still ends the row with one end token.
      - test=special
-     - Open
+     - Closed

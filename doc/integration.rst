@@ -10,6 +10,11 @@ must provide around the block and what it receives. The ports, protocols and
 registers are specified in Chemung-SPGEMM interface, and the design and its
 budgets in Chemung-SPGEMM specification.
 
+The merge tree has seven leaves, which the ID register reports, so an A row may
+hold at most seven nonzeros. Longer rows must be split upstream, and their
+partial C rows returned as B rows. A longer row that reaches the block keeps its
+first seven nonzeros and is reported as an error.
+
 
 Fetch unit
 ==========
@@ -127,9 +132,12 @@ The block has sixteen scan chains, stitched by placement. Chains 0 to 14 are
 clocked by clk and run from scan_in[14:0] to scan_out[14:0], and chain 15 is
 clocked by pclk and runs from scan_in[15] to scan_out[15]. Shift runs with
 scan_en high and both clocks at 200 MHz. scan_en also enables every clock gate,
-so every flop shifts. scan_en must be low in functional operation. The scan flops
-have an inverting output, so data inverts at each flop along a chain, and the
-chains' order and length are read from the final netlist.
+so every flop shifts. scan_en is timed only in the shift mode, at 200 MHz, and
+the functional timing assumes it at 0, so it must be held low throughout
+functional operation and change only while the clocks run at the shift rate or
+are stopped. The scan flops have an inverting output, so data inverts at each
+flop along a chain, and the chains' order and length are read from the final
+netlist.
 
 
 Hand-off views

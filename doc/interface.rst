@@ -271,9 +271,9 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - static
+     - clk, pclk
      - south
-     - scan shift enable
+     - scan shift enable, low in functional operation
    * - ``scan_in``
      - in
      - 16
@@ -757,6 +757,8 @@ The block has sixteen scan chains. Chains 0 to 14 are clocked by clk and
 chain 15 by pclk, each from ``scan_in`` to ``scan_out`` of the same number.
 While ``scan_en`` is high, every clock gate is open and every flop shifts at
 up to 200 MHz on its own clock, and the block's function and the resets have
-no effect. ``scan_en`` is low in functional operation, and both resets must be
-applied after a scan test before the block is used. In the RTL, before the
+no effect. ``scan_en`` is timed only against the shift clocks. It must be held
+low throughout functional operation and may change only while the clocks run at
+the shift rate or are stopped. Both resets must be applied after a scan test
+before the block is used. In the RTL, before the
 chains are inserted, ``scan_in`` is unused and ``scan_out`` is 0.

@@ -7,15 +7,17 @@ row at a time. Each nonzero a(i,k) of an A row selects row k of B. A leaf of a
 merge tree streams that B row scaled by a(i,k), and the merge nodes combine the
 leaf streams by column index, adding the values of equal indices. The root
 therefore emits row i of C sorted by column, with unique indices. The block is
-one flat ASAP7 macro of about 85,000 placed cells with 16 bank SRAMs, an A queue
-and a C FIFO. Its targets are those of the Chemung-SPGEMM statement of work.
-Ports, protocols and registers are specified in Chemung-SPGEMM interface and are
-not repeated here.
+one flat ASAP7 macro with two bank SRAMs for each leaf, an A queue and a C FIFO.
+Its targets are those of the Chemung-SPGEMM statement of work. Ports, protocols
+and registers are specified in Chemung-SPGEMM interface and are not repeated
+here.
 
-The top module is ``spgemm``. Its parameter ``LEAVES`` sets the number of leaves
-(default 8, and every value from 4 to 8 must build and work). The tree then has
-LEAVES-1 merge nodes and 2 x LEAVES bank SRAMs. Figures in this document are
-given for eight leaves unless stated otherwise.
+The top module is ``spgemm``. Its parameter ``LEAVES`` sets the number of leaves,
+and every value from 4 to 8 must build and work. The tree then has LEAVES-1 merge
+nodes and 2 x LEAVES bank SRAMs. LEAVES is 7 (the default), which gives six nodes
+and 14 banks. It was set from the first synthesis and placement, as described
+under Cell, area and power budget. Figures in this document are given for seven
+leaves unless stated otherwise.
 
 
 Function
@@ -148,7 +150,8 @@ child at position 2n+1 and its right child at position 2n+2. Positions 0 to
 LEAVES-2 are nodes and positions LEAVES-1 to 2 x LEAVES - 2 are leaves, leaf i
 at position LEAVES-1+i. With eight leaves the tree is complete. With fewer, some
 leaves sit one level nearer the root than others, and the order of addition
-still follows the heap positions.
+still follows the heap positions. With seven leaves, leaf 0 (position 6) feeds
+node 2 beside node 5.
 
 Every row leaves each leaf as its elements followed by one end token, and an
 empty task gives the end token alone. A node compares 33-bit keys formed from the
@@ -198,7 +201,7 @@ every slot, and it leaves that row two fragments in flight.
 
 Slots are drained in order of task and then of fragment, through a slot map that
 records each slot's task and fragment number. A drained word passes through a
-read buffer of two words to the element select, which takes one element a cycle
+read buffer of three words to the element select, which takes one element a cycle
 while the link has a credit. The row ends in the leaf when the word with
 b_fill_end has been drained, and the leaf then sends the row's end token. A
 fragment that ends short without the row end breaks rule F1. The missing
@@ -342,30 +345,29 @@ drains, a long row needs the next two fragments in flight, and the reserve rule
 keeps two slots for the draining row for that reason.
 
 In the throughput workload each leaf drains one B row for each A row. With the
-shortest B rows of 16 elements a C row has about 64 elements, since each column
-appears in about two of the eight B rows, so at one element a cycle at the root
-each leaf has about 64 cycles for a row. A row must be requested 108 cycles
-before it is needed, which is two rows ahead of the one being drained. Three rows
-in progress fit the four tasks and the four requests in flight with one to spare.
-The eight slots, which exactly fill a leaf's two banks of 64 words, hold four
-fragments in flight, the fragment being drained and up to three fragments that
-have arrived and wait.
+shortest B rows of 16 elements a C row has about 8 x LEAVES elements (56 at
+seven leaves), since each column appears in about two of the row's B rows, so at
+one element a cycle at the root each leaf has about 56 cycles for a row. A row
+must be requested 108 cycles before it is needed, which is two rows ahead of the
+one being drained. Three rows in progress fit the four tasks and the four
+requests in flight with one to spare. The eight slots, which exactly fill a
+leaf's two banks of 64 words, hold four fragments in flight, the fragment being
+drained and up to three fragments that have arrived and wait.
 
 A leaf reads at most one word every four cycles. A read needs two cycles from a
 free buffer entry to its data in the buffer (the address register and the
-macro's synchronous read), so with a read buffer of two words a read may wait
-two cycles for the port before the leaf's output pauses. With striping, the
-burst of one fragment writes each bank at most every other cycle and holds off a
-read by at most one cycle. Two fragments for the same leaf whose words arrive
-interleaved in step hold a bank for two cycles, which the buffer still covers.
-Only three or four fragments for one leaf interleaved in step can pause that
-leaf's output, by at most two cycles a word, and the tree's FIFOs absorb such
-pauses while other leaves are active.
+macro's synchronous read). With striping, the burst of one fragment writes each
+bank at most every other cycle. Fragments for one leaf may interleave, and up to
+four are in flight, so fill words for several slots can take the same bank for
+as many as four cycles in a row. A read buffer of three words lets a read wait
+up to six cycles for the port before the leaf's output pauses, which covers that
+case. A buffer of two words covered only two cycles, and test=single_leaf with
+interleaved fragments showed a one-cycle gap at the root with it (run r004).
 
-The A queue's 64 entries are the register file's depth. They hold eight full A
-rows beyond the four tasks that each leaf has queued, which is more than the
-leaves need to fetch ahead. The C FIFO's 128 entries are derived under Flow
-control.
+The A queue's 64 entries are the register file's depth. They hold nine full A
+rows of seven nonzeros beyond the four tasks that each leaf has queued, which is
+more than the leaves need to fetch ahead. The C FIFO's 128 entries are derived
+under Flow control.
 
 
 Memories
@@ -535,14 +537,20 @@ Scan
 
 Every flop is a scan flop. Sixteen chains are stitched by placement, fifteen on
 clk (scan_in[14:0] to scan_out[14:0]) and one on pclk (scan_in[15] to
-scan_out[15]). With the budget's flop count a clk chain holds about 1,030 flops,
-and one load takes about 5.2 us at the shift rate of 200 MHz. The ASAP7 scan flop
-has an inverting output only, so data inverts at each flop along a chain. No
-chain ends on a synchronizer's first stage, since its output would then reach a
-scan port without a second stage. scan_en drives the test pin of every clock gate,
-so every flop shifts whatever its gate's enable, and after the flow's flop swap it
-drives the scan enable of every flop. In the RTL, scan_in is unread and scan_out
-is tied to zero.
+scan_out[15]). Chain 15 holds only the APB side's few pclk flops, so the clk
+chains share the other flops, about 1,720 each, and one load takes about 8.6 us
+at the shift rate of 200 MHz. The ASAP7 scan flop has an inverting output only, so
+data inverts at each flop along a chain. No chain ends on a synchronizer's first
+stage, since its output would then reach a scan port without a second stage. In
+the RTL, scan_in is unread and scan_out is tied to zero.
+
+scan_en drives the test pin of every clock gate, so every flop shifts whatever
+its gate's enable, and after the flow's flop swap it drives the scan enable of
+every flop. It is low throughout functional operation, so the functional mode
+holds it at 0 by case analysis and only the shift mode times it, at 200 MHz.
+Timed in the functional mode with 40% of the period outside the block, scan_en
+could not reach its 29,000 scan-enable pins within the rest of the cycle (run
+r002).
 
 
 Clock gating and operand isolation
@@ -566,28 +574,38 @@ Floorplan
 =========
 
 The core is a rectangle of aspect 1.5 with its long side east to west, sized so
-that the standard cells after scan insertion and the macros fill 62% of it. With
-the budget below, about 11,700 um\ :sup:`2` of cells and 25,400 um\ :sup:`2` of
-macros give about 60,000 um\ :sup:`2`, or about 300 x 200 um.
+that the standard cells after scan insertion and the macros fill 62% of it. At
+seven leaves the cells take 14,666 um\ :sup:`2`, with every flop counted at the
+area of its scan twin, and the macros 22,300 um\ :sup:`2`. The core is then
+299.21 x 199.26 um in 738 rows, at aspect 1.50 and a starting utilization of
+62.0%, and the die is 303.53 x 203.58 um (run r004).
 
 The banks stand in three rows of six macro columns. Facing columns are separated
 by a vertical channel, so each row has three channels and a leaf is the pair of
 banks that face each other across a channel in one row. The banks' pins lie on
 their west edge, so a bank west of a channel is mirrored (MY) and one east of it
-is in R0, and no macro is rotated. A channel holds only its leaf's bank side (slot
-control, read buffer and element select) and the leaf's fill register, which keeps
-it at about 16 um and sparse enough for the 1,040 macro pins that face it in each
-row.
+is in R0, and no macro is rotated. Seven leaves use seven of the eight bank
+slots. The north-east slot stays free, and placement uses it for cells that have
+no fixed region. A channel holds only its leaf's bank side (slot control, read
+buffer and element select), which keeps it sparse enough for the 1,040 macro
+pins that face it. The channels share the width that the banks and the strips
+leave, 26.6 um between facing bank columns.
 
 The top row of the middle channel holds no banks. That place, under the north
-pins, holds the A queue, the sequencer, the request arbiter and the north fill
-register. A strip about 52 um high south of the field holds the leaves'
-multipliers and links at the foot of their channels, the merge nodes with the
-level-one nodes beside their leaves and the root near the C out pins, the C FIFO,
-the registers and the core clock entry. The pass-through's first stage sits in a
-strip about 16 um wide on the west edge, and its second and third stages in one
-about 26 um wide on the east edge, so the long crossing of the field is a full
-flop-to-flop cycle.
+pins, holds the A queue, the sequencer, the request arbiter and the fill
+router's registers, the north register and the per-leaf registers at the head of
+the channels. The per-leaf registers were first planned in the channels, but the
+read buffer of three words left no room there under the density limit (run
+r004), and placement draws them toward their banks as timing needs. A strip
+52.4 um high south of the field holds the leaves' multipliers
+and links at the foot of their channels, the merge nodes with the level-one nodes
+beside their leaves and the root near the C out pins, the C FIFO, the registers
+and the core clock entry. The pass-through's first stage sits in a strip 8 um
+wide on the west edge, and its second and third stages in one 12 um wide on the
+east edge, so the long crossing of the field is a full flop-to-flop cycle. The
+stages need little area (see the region table), so the strips are narrower than
+the plan's 16 and 26 um, and the width that they give up lets the channels start
+under the density limit.
 
 The fill bus runs vertically in the channels on M5 and M7 and across the top
 macro row on M6. The pass-through crosses the lower two macro rows on M6, with
@@ -612,58 +630,50 @@ rails and to the macros' M4 power pins by via stacks.
      - thru_out_valid and thru_out_data, level with the lower two macro rows
        (M4, M6)
 
-Each region starts at no more than 60% cell density. The figures follow from the
-first synthesis (run r001). Until that run is recorded, the table holds estimates
-from the cell budget at its mean cell area of 0.128 um\ :sup:`2`, and the region
-sizes move with the synthesized figures.
+Every region must start placement at no more than 60% cell density. The table
+gives the regions at seven leaves, every one under the limit (run r004). Sizes
+are measured between the core edge and the macros. The free area leaves out the
+2.16 um halos around the macros, the tap cells, the A queue in the north place
+and the C FIFO in the south strip.
 
-.. list-table:: Regions, derived from the first synthesis (estimates until r001)
+.. list-table:: Regions at the start of placement
    :header-rows: 1
-   :widths: 20 18 14 14 16 18
+   :widths: 24 18 20 20 18
 
    * - Region
      - Size (um)
      - Free area (um\ :sup:`2`)
-     - Cells
      - Cell area (um\ :sup:`2`)
      - Density
-   * - Leaf channel (each of 8)
-     - 16 x 46.8
-     - 749
-     - 2,100
-     - 269
-     - 36%
+   * - Leaf channel (each of 7)
+     - 26.6 x 46.8
+     - 1,028.6 to 1,031.2
+     - 576.9 to 579.3
+     - 56.0% to 56.3%
    * - North place
-     - 82.5 x 46.8
-     - 3,627
-     - 2,600
-     - 333
-     - 9%
+     - 91.9 x 51.1
+     - 3,951.1
+     - 1,268.3
+     - 32.1%
    * - South strip
-     - 300 x 52
-     - 15,319
-     - 70,000
-     - 8,960
-     - 58%
+     - 299.2 x 52.4
+     - 15,137.0
+     - 8,608.4
+     - 56.9%
    * - West strip
-     - 16 x 140.4
-     - 2,246
-     - 670
-     - 86
-     - 4%
+     - 8 x 93.6
+     - 525.7
+     - 187.7
+     - 35.7%
    * - East strip
-     - 26 x 140.4
-     - 3,650
-     - 1,330
-     - 170
-     - 5%
+     - 12 x 93.6
+     - 899.7
+     - 419.4
+     - 46.6%
 
-The free area excludes the A queue in the north place and the C FIFO in the south
-strip. The south strip is the region nearest its limit, and its height is the
-first figure to move. The west and east strips are sized for their pins and
-repeaters rather than by density. Channels and pass-through strips hold mostly
-flops, which are nearly three times the mean cell area, so their densities are
-the least certain entries.
+Timing-driven placement pulls cells out of the south strip into the free bank
+slot and toward the channels, and the placed densities run from 42% in the west
+strip to 61% in channel 3 (run r004).
 
 
 Timing budget
@@ -731,8 +741,9 @@ derate.
      - 4,000
      - about 5,600
 
-Scan ports have 40% of the period outside in every mode. The first and last flops
-of the port paths sit within about 100 um of their pins.
+scan_in and scan_out have 40% of the period outside in both modes, and scan_en
+40% of the shift period (see Scan). The first and last flops of the port paths
+sit within about 100 um of their pins.
 
 The clock pins of the macros are tapped early, by at least 50 ps at FF and about
 80 ps at SS, so that their 50 ps hold is met by design and not by thousands of
@@ -749,80 +760,90 @@ root fits the rest of the cycle.
 Cell, area and power budget
 ===========================
 
-.. list-table:: Cell budget (to be updated by the first synthesis)
+LEAVES is the value whose placed cell count comes nearest the 85,000 cells of
+the Chemung-SPGEMM statement of work. The RTL was synthesized at SS with the
+functional constraints for 8, 7 and 6 leaves (run r001), and the eight-leaf
+netlist was placed to measure the growth from synthesis to placement, which is
+11.7% from buffering, timing repair and tie cells (run r002). Seven leaves come
+nearest, so LEAVES is 7. Four and five leaves lie further from the target and
+were not synthesized. The workload and every test follow LEAVES, which the
+testbench reads from the ID register, so a smaller tree is never fed rows that
+it cannot take.
+
+.. list-table:: Cells by LEAVES
    :header-rows: 1
-   :widths: 46 18 12 24
+   :widths: 12 22 14 16 36
 
-   * - Unit
-     - Cells each
-     - Count
-     - Cells
-   * - Leaf bank side
-     - 1,800
-     - 8
-     - 14,400
-   * - Leaf multiplier and link
-     - 4,000
-     - 8
-     - 32,000
-   * - Merge node with adder and FIFOs
-     - 5,000
-     - 7
-     - 35,000
-   * - Fill router
-     - 3,000
-     - 1
-     - 3,000
-   * - A queue, sequencer, request arbiter
-     - 2,000
-     - 1
-     - 2,000
-   * - C FIFO, registers, synchronizers
-     - 3,000
-     - 1
-     - 3,000
-   * - Pass-through
-     - 2,000
-     - 1
-     - 2,000
-   * - Total
-     -
-     -
-     - 91,400
+   * - LEAVES
+     - Synthesized cells
+     - Flops
+     - Clock gates
+     - Placed cells
+   * - 8
+     - 88,964
+     - 29,170
+     - 319
+     - 99,333 (run r002)
+   * - 7
+     - 78,858
+     - 25,833
+     - 282
+     - 88,215 (run r003)
+   * - 6
+     - 67,887
+     - 22,353
+     - 243
+     - 75,800 (estimate)
 
-About 15,500 flops at 0.36 um\ :sup:`2` and 76,000 other cells at
-0.08 um\ :sup:`2` give the 11,700 um\ :sup:`2` of cells used for the floorplan,
-and the 18 macros take the 25,400 um\ :sup:`2`. The flop count is the least
-certain figure. The registers whose widths are fixed above (link FIFOs and heads,
-read buffers, task queues, fill registers, pass-through stages, link registers,
-request buffers and counters) already hold about 20,000 flops before the
-arithmetic pipelines and the control are counted. The first synthesis is
-therefore expected to raise the cell area, and the core and region sizes follow
-it. With 25,000 flops, for example, the cells would take about 14,300 um\ :sup:`2`
-and the core would be about 310 x 207 um.
+Synthesized counts include the macros, and placed counts leave out the macros
+and the tap cells. The leaf's read buffer later grew from two words to three
+(run r004), which brought seven leaves to 82,749 synthesized cells (27,674
+flops, 289 clock gates) and 92,593 placed cells. LEAVES stays at the value that
+the first synthesis and placement gave. At the same growth, six leaves would now
+place about 80,500 cells, which lies nearer 85,000, and this is recorded rather
+than acted on, since the tree is not shrunk to meet a cell count.
 
-The estimate lies above 85,000 placed cells. After the first synthesis, LEAVES is
-set to the value whose placed cell count comes nearest 85,000, where the placed
-count is the synthesized scan netlist's count plus the growth measured at the
-first placement. The workload and every test follow LEAVES, so a smaller tree is
-never fed rows that it cannot take.
+At seven leaves the flop count is about two thirds above the plan's estimate of
+15,500 flops for eight leaves. Most of the difference lies in three groups: the
+leaves' read buffers and select registers, the node input FIFOs, whose 65-bit
+entries are held in flops, and the fill router's channel register of 264 bits
+for each leaf.
 
-At full load and TT the estimate is about 55 mW of standard-cell dynamic power,
-under 1 mW of leakage and 27 mW for the SRAMs at 1.5 mW each, about 83 mW or
-120 mA at 0.7 V. The static IR drop limit of 2.5% is 17.5 mV per rail. The M8 and
-M9 straps are sized from a drop run on the first placed design, with the bump
-sources that Chemung-SPGEMM integration notes assume. Standard-cell power at idle
-may be at most 15% of full load, which is close to the ungated clock trunk plus
-leakage, so gates sit high in the tree and the trunk is watched from the first
-clock tree. With two leaves active it may be at most 45%. SLVT cells are kept to
-critical paths and stay under 32% of all cells, and flops and clock buffers are
-LVT.
+.. list-table:: Placed design at seven leaves (run r004)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Result
+   * - Design area after placement and repair, macros included
+     - 38,231 um\ :sup:`2` (64% of the core)
+   * - SLVT share of cells
+     - 6.1%
+   * - Worst setup slack at SS, ideal clocks
+     - +31 ps
+   * - Total negative slack
+     - 0 ps
+
+Hold, the clock tree, routing, IR drop and the scan chains, which are swapped
+but not yet stitched, have not been checked.
+
+At full load and TT the standard cells are estimated at about 55 mW of dynamic
+power and under 1 mW of leakage, and the 16 SRAMs count 1.5 mW each, about
+80 mW or 115 mA at 0.7 V in all. The standard-cell figure is the plan's estimate
+and has not been measured yet. The static IR drop limit of 2.5% is 17.5 mV per
+rail. The M8 and M9 straps are laid out for the bump sources that
+Chemung-SPGEMM integration notes assume, and the drop is checked on the routed
+layout. Standard-cell power at idle may be at most 15% of full load, which is
+close to the ungated clock trunk plus leakage, so gates sit high in the tree and
+the trunk is watched from the first clock tree. With two leaves active it may be
+at most 45%. SLVT cells are kept to critical paths and stay under 32% of all
+cells, and flops and clock buffers are LVT.
 
 
 Workloads
 =========
 
-The throughput workload is fixed here before it is measured.
+The throughput workload is defined as follows.
 
 * Each A row has LEAVES nonzeros, whose column indices are distinct and chosen
   at random among 1,024 B rows. The run has 256 A rows.
@@ -854,10 +875,61 @@ consecutive cycles.
 
 Power is measured at TT from simulated activity with the pass-through quiet.
 Full load is the throughput workload from its first A beat to its last C beat.
-Partial load feeds A rows of two nonzeros at the full-load run's A-row rate (one
-row offered every T cycles, where T is the full-load run's length divided by its
-256 rows), with the same B rows and fetch model, so that two leaves are active and
-the others only pass end tokens. Idle is 10,000 cycles with both clocks running,
-both resets released, ENABLE set, the block empty since its last C row, no
-transfer on any port and no APB access. The partial and idle figures are each
-compared with the full-load figure of standard-cell power.
+Partial load feeds A rows of two nonzeros at the A-row rate that full load would
+have at one element a cycle, with the same B rows and fetch model, so that two
+leaves are active and the others only pass end tokens. One row is offered every
+T cycles, where T is the mean length of the C rows of 256 A rows drawn as in the
+throughput workload. Idle is 10,000 cycles with both clocks running, both resets
+released, ENABLE set, the block empty since its last C row, no transfer on any
+port and no APB access. The partial and idle figures are each compared with the
+full-load figure of standard-cell power.
+
+Measured rates
+--------------
+
+Every run of the testbench passes at seven leaves in sign-off's bench check.
+Rates are C elements per cycle at the root, in percent. For a single row the
+rate after the ramp counts only the elements after the first 488, which is where
+the 512 consecutive cycles are checked. Only the sustained workload has a rate
+target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Run
+     - Case
+     - Result
+   * - test=workload
+     - Sustained workload (root_rate_pct), 39,510 cycles
+     - 98
+   * - test=throughput
+     - B rows of 16 elements
+     - 90
+   * - test=throughput
+     - High index sharing
+     - 78
+   * - test=throughput
+     - A rows of one nonzero
+     - 84
+   * - test=throughput
+     - A rows of two nonzeros
+     - 92
+   * - test=throughput, test=single_leaf
+     - Equal indices on both sides of the root
+     - 90, 100 after the ramp
+   * - test=single_leaf
+     - One B row of 1,000 elements
+     - 94, 100 after the ramp
+   * - test=single_leaf
+     - One B row of 6,400 elements
+     - 98, 100 after the ramp
+   * - test=partial
+     - Partial-load row period T
+     - 147 cycles
+   * - test=thru
+     - Pass-through latency
+     - 3 cycles
+
+The testbench catches 29 of the 30 mutants that sign-off draws over all modules
+and 17 of the 20 that it draws in control logic.

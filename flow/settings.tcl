@@ -79,11 +79,11 @@ set mouth_depth 10.8
 # Cells go to the plan's regions by instance name. Rules are tried in order and
 # the first match wins; a number captured by the pattern is the leaf whose
 # channel takes the cell. Logic without a name of its own goes with the
-# registers that it feeds.
+# registers that it feeds. The fill router's registers, the per-leaf ones
+# too, belong to the head of the channels in the north slot.
 set region_rules {
   south   {^leaves\[(\d+)\]\.leaf\.(?:multiply|out_|gate_link|tasks)}
   channel {^leaves\[(\d+)\]\.leaf\.}
-  channel {^fill\.channel\[(\d+)\]\.}
   north   {^(?:a_queue|sequencer|request_arbiter|fill)\.}
   west    {^thru\.(?:data_first|first_gate|valid_first|valid_gate)}
   east    {^thru\.}

@@ -33,7 +33,7 @@ shift mode, where it switches, times it at 200 MHz. The second pass then gave:
    * - buffers inserted by repair_design
      - 1,027
      - 1,194
-   * - cell area
+   * - design area (cells and macros)
      - 42,563 um2 (64%)
      - 42,305 um2 (64%)
    * - placed cells without taps and macros

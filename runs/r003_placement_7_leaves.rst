@@ -37,7 +37,7 @@ region.
    * - SLVT share of cells
      - 6.7%
      - 5.3%
-   * - cell area after repair
+   * - design area after repair (cells and macros)
      - 42,305 um2 (64%)
      - 37,242 um2 (64%)
    * - routability estimate

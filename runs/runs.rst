@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Slack is the worst setup slack at SS with
 5% derates and 25 ps of setup uncertainty; hold, overflow and DRC wait for the
-clock tree and routing. Area is the standard-cell area after repair.
+clock tree and routing. Area is the design area (standard cells and macros) after repair.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +58,13 @@ clock tree and routing. Area is the standard-cell area after repair.
      - not run
      - 37,242
      - r003_placement_7_leaves.rst
+   * - r004
+     - 7
+     - placement, read buffer of three words
+     - +31
+     - 0
+     - not run
+     - not run
+     - not run
+     - 38,231
+     - r004_read_buffer.rst

@@ -340,7 +340,7 @@ set want_chains [expr {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)
 # Until the chains are stitched each SI loops on its own QN; CHECK_CHAINS=1
 # then asks for whole chains.
 if {$looped == [llength $flops] && !$want_chains} {
-  verdict chains [expr {$looped > 0}] "not stitched yet: each of $looped SI pins loops on its own QN"
+  puts [format "%s %-12s %s" SKIP chains "not checked, the chains are not stitched yet: each of $looped SI pins loops on its own QN"]
 } else {
   set visited [dict create]
   set chains 0
