@@ -24,6 +24,7 @@ export SHIFT_SDC_FILE := $(SDC_SHIFT)
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/route.mk
 
 # what the flow leaves, unless flow/flow.mk names it otherwise
 PNR_DIR ?= $(BUILD)/pnr

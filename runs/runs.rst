@@ -68,3 +68,13 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - not run
      - 38,231
      - r004_read_buffer.rst
+   * - r005
+     - 7
+     - detailed route (trial)
+     - -185
+     - -3,891
+     - -31 at FF
+     - 0 over real capacity
+     - 420
+     - not read
+     - r005_first_route_trial.rst
