@@ -651,10 +651,12 @@ that it holds, taken or not, and it sends no word for a request taken before
 the reset. After the reset it answers only requests taken after it.
 
 An APB access whose setup phase starts while ``rst_n`` is low ends with
-``pslverr`` high. An access whose setup phase starts at least one pclk cycle
-after ``rst_n`` rises is carried out normally. An access that starts within
-that cycle, or during which ``rst_n`` falls, may end with ``pslverr`` high or
-low. A write is then carried out whole or not at all before the reset clears
+``pslverr`` high. An access whose setup phase starts at least four pclk
+cycles after ``rst_n`` rises is carried out normally, since the APB side sees
+the end of the core reset through a two-stage synchronizer and the core side
+first waits for the request of any access cut by the reset to fall. An access
+that starts earlier, or during which ``rst_n`` falls, may end with ``pslverr``
+high or low. A write is then carried out whole or not at all before the reset clears
 the registers.
 
 presetn
