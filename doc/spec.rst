@@ -931,5 +931,10 @@ target.
      - Pass-through latency
      - 3 cycles
 
-The testbench catches 29 of the 30 mutants that sign-off draws over all modules
-and 17 of the 20 that it draws in control logic.
+The testbench catches all 30 of the mutants that sign-off draws over all modules
+and 19 of the 20 that it draws in control logic. The one left makes the leaf's
+slot lookup follow its tag match in every cycle. While a slot is being read no
+other slot can carry the same task and fragment, and while none is read every
+use of the lookup is gated off, so no input that keeps to Chemung-SPGEMM
+interface changes a port, and it stays a listed survivor. Lines are covered to
+99.7% and branches to 99.7%.

@@ -238,6 +238,7 @@ module spgemm_tb;
   int b_length [$];
   int b_short_start [$];
   int b_short_words [$];
+  bit b_past_end_held [$];
   bit [31:0] pool_index [$];
   bit [31:0] pool_value [$];
 
@@ -266,6 +267,7 @@ module spgemm_tb;
     b_length.push_back(0);
     b_short_start.push_back(-1);
     b_short_words.push_back(0);
+    b_past_end_held.push_back(1'b0);
     return b_first.size() - 1;
   endfunction
 
@@ -534,12 +536,14 @@ module spgemm_tb;
   bit a_mid_row = 1'b0;
   bit a_row_long = 1'b0;
   longint a_last_accept_cycle = 0;
+  realtime a_last_accept_ns = 0;
   longint reserved_accept_cycle = 0;
 
   function automatic void a_monitor(bit [63:0] data, bit last);
     bit [31:0] index;
     index = data[63:32];
     a_last_accept_cycle = cycle;
+    a_last_accept_ns = $realtime;
     if (!a_mid_row)
       a_row_long = 1'b0;
     if (index == RESERVED_INDEX) begin
@@ -644,6 +648,7 @@ module spgemm_tb;
   int fragment_elements [$];
   bit fragment_end [$];
   bit fragment_short [$];
+  bit fragment_held [$];
   bit slot_open [0:7][0:7] = '{default: '{default: 1'b0}};
   int fill_current = -1;
   int stray_leaf [$];
@@ -651,6 +656,9 @@ module spgemm_tb;
   int stray_percent = 2;
   int requests_seen = 0;
   int words_sent = 0;
+  int open_peak [8] = '{default: 0};
+  // leaf and B row of every fragment that has come back without the row end
+  bit continued_row [bit [34:0]];
 
   function automatic void fetch_request(bit [31:0] number, bit [31:0] start, bit [2:0] leaf, bit [2:0] slot);
     bit [31:0] offset;
@@ -660,6 +668,7 @@ module spgemm_tb;
     int words;
     bit end_flag;
     bit short_flag;
+    bit held;
     int open_count;
     requests_seen++;
     if (int'(leaf) >= leaves)
@@ -676,12 +685,23 @@ module spgemm_tb;
     end else begin
       row = int'(offset);
       length = b_length[row];
+      if (start != 0 && !continued_row.exists({leaf, number}))
+        fail($sformatf("leaf %0d asks for B row %h from %0d before any fragment of the row came back without its end",
+                       leaf, number, start));
     end
     short_flag = 1'b0;
+    held = 1'b0;
     if (longint'(start) >= length) begin
       elements = 0;
       words = 1;
       end_flag = 1'b1;
+      // two full words without the row end, the last held back until released
+      if (row >= 0 && b_past_end_held[row]) begin
+        elements = 8;
+        words = 2;
+        end_flag = 1'b0;
+        held = 1'b1;
+      end
     end else begin
       elements = int'(length - longint'(start));
       if (elements > 64)
@@ -699,12 +719,13 @@ module spgemm_tb;
     fragment_start.push_back(longint'(start));
     fragment_leaf.push_back(int'(leaf));
     fragment_slot.push_back(int'(slot));
-    fragment_due.push_back(cycle + random_range(latency_low, latency_high));
+    fragment_due.push_back(cycle + (held ? random_range(1, 40) : random_range(latency_low, latency_high)));
     fragment_next.push_back(0);
     fragment_words.push_back(words);
     fragment_elements.push_back(elements);
     fragment_end.push_back(end_flag);
     fragment_short.push_back(short_flag);
+    fragment_held.push_back(held);
     slot_open[leaf][slot] = 1'b1;
     open_count = 0;
     for (int i = 0; i < 8; i++)
@@ -712,6 +733,8 @@ module spgemm_tb;
         open_count++;
     if (open_count > 4)
       fail($sformatf("leaf %0d has %0d open requests", leaf, open_count));
+    if (open_count > open_peak[leaf])
+      open_peak[leaf] = open_count;
   endfunction
 
   function automatic void drop_fragments();
@@ -725,6 +748,7 @@ module spgemm_tb;
     fragment_elements.delete();
     fragment_end.delete();
     fragment_short.delete();
+    fragment_held.delete();
     for (int leaf = 0; leaf < 8; leaf++)
       for (int slot = 0; slot < 8; slot++)
         slot_open[leaf][slot] = 1'b0;
@@ -733,6 +757,8 @@ module spgemm_tb;
   function automatic void retire_fragment(int f);
     if (fragment_short[f])
       err_expected |= 32'h10;
+    if (!fragment_end[f] && fragment_row[f] >= 0)
+      continued_row[{3'(fragment_leaf[f]), row_number(fragment_row[f])}] = 1'b1;
     slot_open[fragment_leaf[f]][fragment_slot[f]] = 1'b0;
     fragment_row.delete(f);
     fragment_start.delete(f);
@@ -744,6 +770,7 @@ module spgemm_tb;
     fragment_elements.delete(f);
     fragment_end.delete(f);
     fragment_short.delete(f);
+    fragment_held.delete(f);
   endfunction
 
   function automatic void drive_fragment_word(int f);
@@ -759,8 +786,11 @@ module spgemm_tb;
       count = 0;
     data = garbage ? random_wide() : 256'h0;
     for (int lane = 0; lane < count; lane++) begin
-      element = b_first[fragment_row[f]] + int'(fragment_start[f]) + 4 * word + lane;
-      data[64 * lane +: 64] = {pool_index[element], pool_value[element]};
+      element = int'(fragment_start[f]) + 4 * word + lane;
+      if (element < b_length[fragment_row[f]])
+        data[64 * lane +: 64] = {pool_index[b_first[fragment_row[f]] + element], pool_value[b_first[fragment_row[f]] + element]};
+      else
+        data[64 * lane +: 64] = {random_word(), random_word()};
     end
     next_b_fill_valid = 1'b1;
     next_b_fill_data = data;
@@ -779,6 +809,14 @@ module spgemm_tb;
     next_b_fill_count = 3'(random_range(0, 4));
     next_b_fill_last = random_range(0, 1);
     next_b_fill_end = next_b_fill_last && chance(50);
+  endfunction
+
+  function automatic void release_held();
+    foreach (fragment_held[f])
+      if (fragment_held[f]) begin
+        fragment_held[f] = 1'b0;
+        fragment_due[f] = cycle;
+      end
   endfunction
 
   function automatic void queue_strays(int count, int leaf_low, int leaf_high);
@@ -951,6 +989,8 @@ module spgemm_tb;
         fragment_next[fill_current]++;
         if (fragment_next[fill_current] == fragment_words[fill_current])
           retire_fragment(fill_current);
+        else if (fragment_held[fill_current])
+          fragment_due[fill_current] = 64'h7FFF_FFFF_FFFF_FFFF;
       end else if (fill_current == -2 && !quiet) begin
         stray_count_expected++;
         err_expected |= 32'h4;
@@ -1113,6 +1153,7 @@ module spgemm_tb;
   bit apb_aborted = 1'b0;
   bit apb_setup_in_reset = 1'b0;
   longint apb_start_cycle = 0;
+  realtime apb_start_ns = 0;
   longint apb_end_cycle = 0;
   int apb_low_edges = 0;
   int apb_high_edges = 0;
@@ -1157,6 +1198,7 @@ module spgemm_tb;
       @(posedge pclk);
       #(DRIVE_DELAY);
       apb_start_cycle = cycle;
+      apb_start_ns = $realtime;
       apb_setup_in_reset = !rst_n;
       psel = 1'b1;
       penable = 1'b0;
@@ -1426,16 +1468,45 @@ module spgemm_tb;
     int rate;
     first = make_pool(48, length_low, length_high, random_word() & 32'h7FFF_FFFF, window, 0);
     window_start();
+    open_peak = '{default: 0};
     queue_random_rows(rows, nonzeros, nonzeros, first, 48, 0, 0);
     wait_drained(100000);
     rate = window_rate();
-    $display("%s: %0d rows of %0d nonzeros, %0d C elements in %0d cycles", name, rows, nonzeros, window_elements,
-             window_last_c - window_first_a);
+    $display("%s: %0d rows of %0d nonzeros, %0d C elements in %0d cycles, open requests at most %p", name, rows, nonzeros,
+             window_elements, window_last_c - window_first_a, open_peak);
     $display("FIGURE %s_pct %0d", name, rate);
+
+    // rows of one fragment each, so open requests of a leaf are rows that it fetches ahead
+    if (length_high <= 64)
+      for (int leaf = 0; leaf < nonzeros; leaf++)
+        if (open_peak[leaf] < 3)
+          fail($sformatf("%s: leaf %0d had at most %0d rows requested at once, fewer than the three in progress that the fetch latency needs",
+                         name, leaf, open_peak[leaf]));
+  endtask
+
+  // four rows into an idle block under a long fetch latency: every leaf has a slot for each
+  // of its four tasks, so it must ask for all four before the first fragment comes back
+  task automatic rows_ahead();
+    int first;
+    latency_low = 250;
+    latency_high = 300;
+    first = make_pool(16, 16, 16, random_word() & 32'h7FFF_FFFF, 8 * leaves, 0);
+    open_peak = '{default: 0};
+    queue_random_rows(4, leaves, leaves, first, 16, 0, 0);
+    wait (requests_seen > 0);
+    wait_cycles(200);
+    for (int leaf = 0; leaf < leaves; leaf++)
+      if (open_peak[leaf] != 4)
+        fail($sformatf("leaf %0d asked for %0d of its four rows within 200 cycles of the first request", leaf,
+                       open_peak[leaf]));
+    wait_drained(20000);
+    latency_low = 92;
+    latency_high = 108;
   endtask
 
   task automatic test_throughput();
     traffic_defaults();
+    rows_ahead();
     throughput_segment("rate_short_rows", 2400 / (7 * leaves), leaves, 16, 16, 8 * leaves);
     throughput_segment("rate_shared", 40, leaves, 16, 64, 64);
     throughput_segment("rate_one_nonzero", 50, 1, 16, 64, 20 * leaves);
@@ -1913,6 +1984,54 @@ module spgemm_tb;
     check_idle();
   endtask
 
+  // Requests past a row's end answered with two full words and no row end, the second word
+  // sent only after the row has left C out. The leaf has ended the row by then, so the
+  // answer must reach no C row, nor the row that takes the same queue place four rows
+  // later. Rounds vary the other leaves' loads, so that the answers land in every slot.
+  task automatic past_end_answers();
+    int rows_before;
+    int row;
+    bit [31:0] value;
+    bit long_leaf [8];
+    for (int round = 0; round < 24; round++) begin
+      latency_low = 30;
+      latency_high = random_range(60, 250);
+      for (int leaf = 0; leaf < leaves; leaf++) begin
+        long_leaf[leaf] = round == 0 || chance(60);
+        if (long_leaf[leaf]) begin
+          row = add_b_row(random_range(65, 600), random_word() & 32'h7FFF_FFFF, 1200, 0);
+          b_past_end_held[row] = 1'b1;
+        end else begin
+          row = add_b_row(random_range(1, 12), random_word() & 32'h7FFF_FFFF, 100, 0);
+        end
+        add_to_row(row, random_value());
+      end
+      rows_before = rows_out_count;
+      queue_a_row(1'b0);
+      for (int i = 0; i < 3; i++)
+        queue_a_row(1'b1);
+      for (int leaf = 0; leaf < leaves; leaf++) begin
+        if (long_leaf[leaf])
+          row = add_b_row(520, random_word() & 32'h7FFF_FFFF, 1000, 0);
+        else
+          row = add_b_row(random_range(1, 12), random_word() & 32'h7FFF_FFFF, 100, 0);
+        add_to_row(row, random_value());
+      end
+      queue_a_row(1'b0);
+      wait (rows_out_count > rows_before);
+      release_held();
+      wait_drained(40000);
+    end
+    latency_low = 20;
+    latency_high = 80;
+
+    // the short answers break rule F2 rather than F1, so ERR bit 4 is left open here
+    apb_read(ADDRESS_ERR, value);
+    if ((value & ~32'h10) !== (err_expected & ~32'h10))
+      fail($sformatf("ERR reads %h after answers past the row end, expected %h", value, err_expected));
+    err_expected |= value & 32'h10;
+  endtask
+
   // error cases
   task automatic test_errors();
     bit [31:0] base;
@@ -1999,6 +2118,8 @@ module spgemm_tb;
     queue_a_row(1'b0);
     wait_drained(20000);
     check_counters();
+
+    past_end_answers();
 
     // write one to clear
     check_read(ADDRESS_ERR, 32'h1E, "ERR with every error but the long row");
@@ -2088,6 +2209,61 @@ module spgemm_tb;
       clear_counters();
       check_counters();
     end
+  endtask
+
+  // STATUS read while an empty A row enters an idle block, its beat taken at a different
+  // point of the access each time; C out is held, so the value can only move from idle
+  // (0x6) to BUSY with the beat in the A queue (0x5), to BUSY with the row in the tree
+  // (0x7), to BUSY with the C beat waiting (0x3)
+  task automatic status_sweep();
+    bit [31:0] value;
+    int rows_before;
+    int order;
+    realtime start;
+    bit sweep_failed;
+    real lead [$];
+    int phase [$];
+    sweep_failed = 1'b0;
+    // two passes, because the drift of pclk against clk can skip one lead of a pass
+    for (int step = 0; step < 2 * 48; step++) begin
+      c_ready_percent = 0;
+      rows_before = rows_in_count;
+      @(posedge pclk);
+      start = $realtime;
+      // the access starts at start + 30 ns, and the beat is taken from about 15 cycles before it to 32 after
+      fork
+        begin
+          #(start + 30.0 - (real'(step % 48 - 32) + 1.5) * period_ns - $realtime);
+          queue_a_row(1'b0);
+        end
+      join_none
+      repeat (2) @(posedge pclk);
+      apb_read(ADDRESS_STATUS, value);
+      wait (rows_in_count == rows_before + 1);
+      case (value)
+        32'h6: order = 0;
+        32'h5: order = 1;
+        32'h7: order = 2;
+        32'h3: order = 3;
+        default: begin
+          order = -1;
+          fail($sformatf("STATUS reads %h while an empty A row enters an idle block", value));
+        end
+      endcase
+      // cycles from the beat to the start of the access
+      lead.push_back((apb_start_ns - a_last_accept_ns) / period_ns);
+      phase.push_back(order);
+      c_ready_percent = 100;
+      wait_drained(2000);
+    end
+    foreach (lead[i])
+      foreach (lead[j])
+        if (lead[i] < lead[j] - 0.01 && phase[i] > phase[j] && !sweep_failed) begin
+          sweep_failed = 1'b1;
+          fail($sformatf("STATUS goes back from state %0d to state %0d, read in an access that started %0.2f and %0.2f cycles after the beat",
+                         phase[i], phase[j], lead[i], lead[j]));
+        end
+    $display("STATUS sweep: states %p at leads %p", phase, lead);
   endtask
 
   // registers
@@ -2181,6 +2357,9 @@ module spgemm_tb;
     if (int'(value) > rows_out_count)
       fail("ROWS_OUT after a clear counts more rows than were sent");
     clear_counters();
+    check_idle();
+
+    status_sweep();
     check_idle();
   endtask
 

@@ -26,7 +26,7 @@ Figures are from commit `9ebc7cc`, with LEAVES = 7. Each row names its run; the 
 | outline aspect, long side east-west | 1.5 | 1.50 (core 299.2 x 199.3 um) | r004 |
 | SLVT share of cells | at most 32% | 6.1% | r004 |
 | pass-through latency | 4 cycles or fewer | 3 cycles | testbench test=thru |
-| testbench, mutants | 12 runs pass, 85% and 70% of mutants caught | 12 of 12 pass, 29 of 30 and 17 of 20 caught | `signoff run --only bench,mutants` |
+| testbench, mutants | 12 runs pass, 85% and 70% of mutants caught | 12 of 12 pass in 7.6 s, 30 of 30 and 19 of 20 caught, coverage 99.7% of lines and branches | `signoff run --only bench,mutants` |
 | equivalence of the synthesized netlist with the RTL | proved | proved | `make equiv` |
 | constraints before routing | `signoff run --early` | SIGNOFF PARTIAL, lock, placement, sdc, constrained, exceptions pass | `make early` on r004 |
 | flops behind clock gates | at least 90% | not measured yet | |
