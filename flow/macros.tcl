@@ -31,13 +31,14 @@ foreach inst [$block getInsts] {
 }
 puts "macros: $placed banks placed, channels [format %.2f [dict get $geometry channel]] um wide"
 
-# The register files are narrow, so each is set half a micron west of an M9
-# strap: its supply pins then cross a strap of each net.
+# The register files are narrow, so each is set a micron west of an M9 strap:
+# its supply pins then cross a strap of each net. Half a micron left the router
+# no clean way into the C FIFO's pins, and put both halo edges inside straps.
 proc on_straps {x} {
   set core_left [lindex [dict get $::geometry core] 0]
   set step [expr {$::m9_pitch / 2}]
   set first [expr {$core_left + $::m9_offset - $::m9_width / 2}]
-  return [expr {$first + round(($x - $first) / $step) * $step - 0.5}]
+  return [expr {$first + round(($x - $first) / $step) * $step - 1.0}]
 }
 
 # a queue in the north slot, under the north pins

@@ -81,6 +81,9 @@ if {[llength $over] > 0} {
 # The pass-through stages are fenced into their strips, since their place on
 # the bus is free as far as wire length goes. A fence is closed to every other
 # cell, so a lane beside the banks stays open for clock and repair buffers.
+# Only cells named by the rules join a fence. The gates between two stages
+# stay free, since a driver fenced beside its register would send the wire
+# across the die and back.
 foreach name $fenced_regions {
   lassign [dict get $boxes $name] x0 y0 x1 y1
   if {$name eq "west"} {
@@ -93,7 +96,9 @@ foreach name $fenced_regions {
   $region setRegionType EXCLUSIVE
   set group [odb::dbGroup_create $region $name]
   foreach inst [dict get $members $name] {
-    $group addInst $inst
+    if {[cell_region [$inst getName]] ne {}} {
+      $group addInst $inst
+    }
   }
 }
 

@@ -44,19 +44,21 @@ set c_out_span 80.0
 # The M9 straps carry each net every 10 um, VDD and VSS 5 um apart, so that
 # with the bumps of each net on a 50 um pitch and the two nets 25 um apart
 # every bump column has a strap of its net under it. The M8 straps are narrow
-# and each lies on a rail of its own net (rails every 0.27 um, VSS on even
-# rows of the core): the stacks from the rails to M9 pass through M8, and a
-# wider strap, or one off its rail, would short the other net's stacks.
+# and each lies midway between two rails (rails every 0.27 um, VSS on even
+# rows of the core), so the stacks from the rails to M9 pass beside them with
+# 0.055 um to spare. A strap on a rail took that rail's stack into its own
+# vias, and where a macro's halo cut the strap inside an M9 strap the two cut
+# arrays were centered apart and shorted on V8.
 # The stacks keep their metal to the minimum width and two cuts at most, or
 # a stack as wide as the M9 strap shuts in the pins of the cells below it.
 set rail_width 0.018
 set m9_width 1.6
 set m9_pitch 10.0
 set m9_offset 2.5
-set m8_width 0.36
+set m8_width 0.12
 set m8_pitch 1.62
-set m8_offset 0.54
-set m8_spacing 0.45
+set m8_offset 0.675
+set m8_spacing 0.69
 set stack_cut_pitch 0.114
 set stack_columns 2
 set stack_min_width_layers {M3 M4 M5 M6 M7 M8}

@@ -78,3 +78,13 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 420
      - not read
      - r005_first_route_trial.rst
+   * - r006
+     - 7
+     - detailed route (trial)
+     - +18 after the clock tree, -8 at placement
+     - 0
+     - +10 at FF
+     - 0 over real capacity
+     - 16
+     - 38,056 at placement
+     - r006_grid_and_crossing.rst
