@@ -4,6 +4,7 @@ PNR_STAGES := floorplan scan_swap macros pins pdn place
 START_DEF := $(PNR_DIR)/pdn.def
 PLACED_DEF := $(PNR_DIR)/placed.def
 LAYOUT_PICTURE := $(PNR_DIR)/placed.png
+# drawn at 1600 pixels, where cells still show, then reduced for the README
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # the check runs on the design before placement, for the starting
@@ -37,3 +38,4 @@ $(PLACED_DEF): $(PNR_DIR)/place.odb ;
 
 $(LAYOUT_PICTURE): $(PLACED_DEF) flow/picture.tcl
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(abspath $@) $(PICTURE_RUN) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+	convert $@ -resize 800x -strip -colors 64 $@

@@ -5,7 +5,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # cells, macros and pins without the power grid
-save_image -width 800 \
+save_image -width 1600 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_FILE)

@@ -9,26 +9,29 @@ block and a 512-bit pass-through bus for the neighbouring engine.
 
 ![placed layout](runs/placed.png)
 
-The design is not signed off. It is at the placed stage: the tree has seven leaves, the RTL passes its
-testbench, and placement meets the slow corner within the trial margin. Routing, the clock tree and the
-whole sign-off run come next.
+The design is not signed off. The tree has seven leaves, the RTL passes its testbench, and placement
+is within the trial margin at the slow corner. A first trial carries the layout through scan stitching,
+the clock tree and detailed routing, with 16 router violations left. Continuous integration stops at
+placement, and the whole sign-off run comes next.
 
 ## Targets and results
 
-Figures are from commit `9ebc7cc`, with LEAVES = 7. Each row names its run; the records are in `runs/`.
+Figures are from commit `68160c6`, with LEAVES = 7. Each row names its run; the records are in `runs/`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | 833 ps | +31 ps worst setup slack after placement, ideal clocks, TNS 0 | r004 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | 833 ps | -8 ps (TNS -23 ps) after placement with ideal clocks; +17.6 ps after the clock tree, TNS 0 | r006 |
+| hold at FF, 8 ps uncertainty | met | +10.0 ps after the clock tree, TNS 0 | r006 |
+| router violations | none | 16, at bank corners | r006 |
 | root rate, sustained workload | at least 85% | 98% | testbench test=workload |
-| placed cells | about 85,000 | 92,593 (82,749 synthesized); LEAVES = 7 was set by the first synthesis | r001, r004 |
-| starting utilization | 62% | 62.0% | r004 |
-| outline aspect, long side east-west | 1.5 | 1.50 (core 299.2 x 199.3 um) | r004 |
-| SLVT share of cells | at most 32% | 6.1% | r004 |
+| placed cells | about 85,000 | 91,948 (82,749 synthesized); LEAVES = 7 was set by the first synthesis | r001, r006 |
+| starting utilization | 62% | 62.0% | r006 |
+| outline aspect, long side east-west | 1.5 | 1.50 (core 299.2 x 199.3 um) | r006 |
+| SLVT share of cells | at most 32% | 5.8% | r006 |
 | pass-through latency | 4 cycles or fewer | 3 cycles | testbench test=thru |
 | testbench, mutants | 12 runs pass, 85% and 70% of mutants caught | 12 of 12 pass in 7.6 s, 30 of 30 and 19 of 20 caught, coverage 99.7% of lines and branches | `signoff run --only bench,mutants` |
 | equivalence of the synthesized netlist with the RTL | proved | proved | `make equiv` |
-| constraints before routing | `signoff run --early` | SIGNOFF PARTIAL, lock, placement, sdc, constrained, exceptions pass | `make early` on r004 |
+| constraints before routing | `signoff run --early` | SIGNOFF PARTIAL, lock, placement, sdc, constrained, exceptions pass | `make early` on the placed design |
 | flops behind clock gates | at least 90% | not measured yet | |
 | idle and partial-load power | 15% and 45% of full load | not measured yet | |
 | static IR drop per rail | at most 2.5% | not measured yet | |
