@@ -52,7 +52,7 @@ proc field_geometry {} {
   set field_top [expr {$y1 - $::north_margin}]
   set rows {}
   for {set row 0} {$row < 3} {incr row} {
-    lappend rows [expr {$field_top - (3 - $row) * $height}]
+    lappend rows [expr {$field_top - (3 - $row) * $height - (2 - $row) * $::bank_row_gap}]
   }
 
   return [dict create core [list $x0 $y0 $x1 $y1] width $width height $height \

@@ -23,6 +23,11 @@ set west_strip 8.0
 set east_strip 12.0
 set north_margin 4.32
 set back_to_back_gap 0.0
+# A bank's first read pin lies 0.048 um above its lower edge, and M4 must keep
+# 0.072 um from a wide shape, so a bank abutting the one below it has its
+# corner pin too close to that bank's obstruction. The bank rows are set a
+# row apart.
+set bank_row_gap 0.27
 set min_channel 16.0
 
 # bank slot of each leaf as {row channel}, rows counted from the south and

@@ -88,3 +88,13 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 16
      - 38,056 at placement
      - r006_grid_and_crossing.rst
+   * - r007
+     - 7
+     - detailed route (trial)
+     - +15 at placement, +7 after the clock tree
+     - 0
+     - +10 at FF
+     - 0 over real capacity
+     - 0
+     - 38,210 at placement
+     - r007_bank_row_gap.rst

@@ -11,23 +11,23 @@ block and a 512-bit pass-through bus for the neighbouring engine.
 
 The design is not signed off. The tree has seven leaves, the RTL passes its testbench, and placement
 is within the trial margin at the slow corner. A first trial carries the layout through scan stitching,
-the clock tree and detailed routing, with 16 router violations left. Continuous integration stops at
+the clock tree and detailed routing, where the router leaves no violation. Continuous integration stops at
 placement, and the whole sign-off run comes next.
 
 ## Targets and results
 
-Figures are from commit `68160c6`, with LEAVES = 7. Each row names its run; the records are in `runs/`.
+Figures are from the commit that adds runs/r007, with LEAVES = 7. Each row names its run; the records are in `runs/`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | 833 ps | -8 ps (TNS -23 ps) after placement with ideal clocks; +17.6 ps after the clock tree, TNS 0 | r006 |
-| hold at FF, 8 ps uncertainty | met | +10.0 ps after the clock tree, TNS 0 | r006 |
-| router violations | none | 16, at bank corners | r006 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | 833 ps | +14.6 ps after placement with ideal clocks, TNS 0; +6.7 ps after the clock tree, TNS 0 | r007 |
+| hold at FF, 8 ps uncertainty | met | +9.9 ps after the clock tree, TNS 0 | r007 |
+| router violations | none | 0 (trial route, before extraction) | r007 |
 | root rate, sustained workload | at least 85% | 98% | testbench test=workload |
-| placed cells | about 85,000 | 91,948 (82,749 synthesized); LEAVES = 7 was set by the first synthesis | r001, r006 |
-| starting utilization | 62% | 62.0% | r006 |
-| outline aspect, long side east-west | 1.5 | 1.50 (core 299.2 x 199.3 um) | r006 |
-| SLVT share of cells | at most 32% | 5.8% | r006 |
+| placed cells | about 85,000 | 92,280 (82,749 synthesized); LEAVES = 7 was set by the first synthesis | r001, r007 |
+| starting utilization | 62% | 62.0% | r007 |
+| outline aspect, long side east-west | 1.5 | 1.50 (core 299.2 x 199.3 um) | r007 |
+| SLVT share of cells | at most 32% | 5.9% | r007 |
 | pass-through latency | 4 cycles or fewer | 3 cycles | testbench test=thru |
 | testbench, mutants | 12 runs pass, 85% and 70% of mutants caught | 12 of 12 pass in 7.6 s, 30 of 30 and 19 of 20 caught, coverage 99.7% of lines and branches | `signoff run --only bench,mutants` |
 | equivalence of the synthesized netlist with the RTL | proved | proved | `make equiv` |
