@@ -16,14 +16,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # clk to pclk
 # No chain crosses between the clocks, and their trees are not balanced to each
-# other. Functional crossings keep their functional bound of one core period.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# the clocks are shifted as unrelated, so a crossing has no hold relation
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# the same bound from pclk
-set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# the clocks are shifted as unrelated, so a crossing has no hold relation
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# other. Functional crossings between registers keep their functional bound of
+# one core period. The bound starts at registers alone: scan_en, whose budget
+# counts from clk, also reaches the pclk flops and clock gates, and is timed to
+# them as a shift-clock path.
+set_max_delay 833 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+# the clocks are shifted as unrelated, so a crossing between registers has no
+# hold relation
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks pclk]
+# the same bound from the pclk registers
+set_max_delay 833 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+# the clocks are shifted as unrelated, so a crossing between registers has no
+# hold relation
+set_false_path -hold -from [all_registers -clock pclk] -to [get_clocks clk]
 
 # resets
 # rst_n is asynchronous and reaches only its two-flop synchronizers, with the

@@ -98,3 +98,13 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - 38,210 at placement
      - r007_bank_row_gap.rst
+   * - r008
+     - 7
+     - sign-off timing on r007
+     - +29.7 extracted, all modes and corners
+     - 0
+     - -0.57 at FF (1 endpoint)
+     -
+     -
+     -
+     - r008_first_signoff_timing.rst
