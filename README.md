@@ -16,13 +16,14 @@ placement, and the whole sign-off run comes next.
 
 ## Targets and results
 
-Figures are from the commit that adds runs/r007, with LEAVES = 7. Each row names its run; the records are in `runs/`.
+Figures are from the commits that add runs/r007 and r008, with LEAVES = 7. Each row names its run; the records are in `runs/`.
 
 | target | limit | result | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | 833 ps | +14.6 ps after placement with ideal clocks, TNS 0; +6.7 ps after the clock tree, TNS 0 | r007 |
 | hold at FF, 8 ps uncertainty | met | +9.9 ps after the clock tree, TNS 0 | r007 |
 | router violations | none | 0 (trial route, before extraction) | r007 |
+| sign-off slack, extracted, both modes at SS, TT and FF | not negative | setup +29.7 ps; hold -0.57 ps at one scan input | r008 (`--only slack`) |
 | root rate, sustained workload | at least 85% | 98% | testbench test=workload |
 | placed cells | about 85,000 | 92,280 (82,749 synthesized); LEAVES = 7 was set by the first synthesis | r001, r007 |
 | starting utilization | 62% | 62.0% | r007 |
