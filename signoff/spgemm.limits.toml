@@ -89,3 +89,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_root_rate_pct"
 min = 85
+
+# outline, fixed at rtl freeze: aspect 1.5, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 61800
+max = 61900
