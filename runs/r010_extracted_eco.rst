@@ -2,8 +2,8 @@ r010 Repair on extracted wires, tree skew and hold margins
 ==========================================================
 
 The eco stage of r009 extracted the routed wires but never timed on them: the
-extraction reaches the timer only once its SPEF is written and read back
-(LPN-0014), and the repairs fell back to placement estimates (EST-0328). The
+extraction reaches the timer only once its SPEF is written and read back, as
+the layout tool's log said, and the repairs fell back to placement estimates. The
 stage now writes and reads ``route.spef`` before it repairs. On the real wires
 the design met hold with +6.8 ps at FF before any padding, while the
 estimates had shown -51.9 ps.

@@ -90,11 +90,10 @@ Results
 
 The layout was rebuilt from synthesis with the new grid. The first build, with
 the M9 straps starting 2.5 um into the core, met the drop (1.38% on VDD, 1.53%
-on VSS) and routed clean, but its placement left hold repair short of room::
-
-  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
-  [INFO RSZ-0032] Inserted 5321 hold buffers.
-  [WARNING RSZ-9913] No room was found in the rows for more hold cells.
+on VSS) and routed clean, but its placement left hold repair short of room:
+the repair inserted 5,321 hold buffers, could not meet the hold margin
+everywhere, and reported that the rows near the failing endpoints had no room
+for more.
 
 A second build with the same straps and stacks and only the strap grid shifted
 (straps from 1.25 um) placed the cells otherwise, inserted 19,220 hold buffers
