@@ -124,3 +124,42 @@ $(HANDOFF_DIR)/checked: $(HANDOFF_VIEWS)
 	done
 	@ls -l $^
 	touch $@
+
+# Read-back of the views as the chip uses them: the LEF with the pin order in
+# the router, and each Liberty view in the timer against the block's own
+# extracted timing at its corner.
+READBACK_DIR := $(HANDOFF_DIR)/readback
+READBACK_SCRIPTS := scripts/readback_lef.tcl scripts/readback_lef.v scripts/readback_timing.tcl scripts/readback_timing.v
+READBACK_INPUTS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .spef _func.sdc) $(HANDOFF_LIBS) $(HANDOFF_PINS) $(PNR_DIR)/eco.odb
+READBACK_LEF_RUN = READBACK_DIR=$(READBACK_DIR) READBACK_LEF=$(HANDOFF_DIR)/$(TOP).lef READBACK_PINS=$(HANDOFF_PINS) $(PNR_RUN) scripts/readback_lef.tcl
+READBACK_TIMING_RUN = RESULTS_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(READBACK_DIR) $(PNR_RUN) scripts/readback_timing.tcl
+
+.PHONY: handoff-readback
+
+handoff-readback: $(HANDOFF_DIR)/readback.txt
+
+$(STAMPS)/handoff-readback: $(HANDOFF_DIR)/checked FORCE
+	$(call content_stamp,$(READBACK_INPUTS) $(READBACK_SCRIPTS),$(PNR_VERSION) $(PNR_RUN) $(TECH_LEF) $(SC_LEF) $(LIB_FILES_SS) $(LIB_FILES_TT) $(LIB_FILES_FF))
+
+# Every step runs, so that one failure does not hide the next. A step that
+# leaves no result fails with the end of its log. The table stays in the
+# read-back folder and becomes readback.txt only when every step passes.
+$(HANDOFF_DIR)/readback.txt: $(STAMPS)/handoff-readback
+	rm -rf $(READBACK_DIR)
+	mkdir -p $(READBACK_DIR)
+	@status=0; table=$(READBACK_DIR)/readback.txt; \
+	echo "LEF read-back in the router" > $$table; \
+	$(READBACK_LEF_RUN) > $(READBACK_DIR)/lef.log 2>&1 || status=1; \
+	if [ -s $(READBACK_DIR)/lef.txt ]; then cat $(READBACK_DIR)/lef.txt >> $$table; \
+	else { echo "FAIL the LEF read-back ended without a result:"; tail -5 $(READBACK_DIR)/lef.log; } >> $$table; status=1; fi; \
+	printf '\n%s\n%-4s %-6s %-13s %-16s %-5s %9s %9s %10s\n' "Liberty read-back in the timer against the block's own timing (ps)" "" corner interface port check model block difference >> $$table; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  READBACK_STEP=block READBACK_CORNER=$$corner $(READBACK_TIMING_RUN) > $(READBACK_DIR)/block_$$corner.log 2>&1 \
+	    && READBACK_STEP=model READBACK_CORNER=$$corner $(READBACK_TIMING_RUN) > $(READBACK_DIR)/model_$$corner.log 2>&1 || status=1; \
+	  if [ -s $(READBACK_DIR)/timing_$$corner.txt ]; then grep -v '^readback_timing' $(READBACK_DIR)/timing_$$corner.txt >> $$table; \
+	  else { echo "FAIL the $$corner read-back ended without a result:"; tail -5 $(READBACK_DIR)/block_$$corner.log $(READBACK_DIR)/model_$$corner.log 2>/dev/null; } >> $$table; status=1; fi; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do grep -h '^readback_timing' $(READBACK_DIR)/timing_$$corner.txt >> $$table 2>/dev/null; done; \
+	cat $$table; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $$table; then echo "handoff-readback failed, logs in $(READBACK_DIR)"; exit 1; fi; \
+	cp $$table $@
