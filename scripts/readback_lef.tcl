@@ -119,8 +119,10 @@ foreach mterm [$master getMTerms] {
     set lef [list east [expr {([$shape yMin] + [$shape yMax]) / 2.0}] [expr {[$shape yMax] - [$shape yMin]}]]
   } elseif {[$shape yMax] == $block_top} {
     set lef [list north [expr {([$shape xMin] + [$shape xMax]) / 2.0}] [expr {[$shape xMax] - [$shape xMin]}]]
-  } else {
+  } elseif {[$shape yMin] == 0} {
     set lef [list south [expr {([$shape xMin] + [$shape xMax]) / 2.0}] [expr {[$shape xMax] - [$shape xMin]}]]
+  } else {
+    set lef [list inside 0 0]
   }
   lassign $lef edge offset extent
   set layer [[$shape getTechLayer] getName]
@@ -131,7 +133,7 @@ foreach mterm [$master getMTerms] {
   lassign [dict get $listed $name] listed_edge listed_layer listed_offset listed_width
   if {$listed_edge ne $edge || $listed_layer ne $layer
       || abs($listed_offset * $dbu - $offset) > 0.5 || abs($listed_width * $dbu - $extent) > 0.5} {
-    lappend mismatches "$name is $edge $layer [expr {$offset / $dbu}] in the LEF and $listed_edge $listed_layer $listed_offset in the pin order"
+    lappend mismatches "$name is [expr {$edge eq "inside" ? "on no edge" : "$edge $layer [expr {$offset / $dbu}]"}] in the LEF and $listed_edge $listed_layer $listed_offset in the pin order"
   } else {
     incr matched
   }
