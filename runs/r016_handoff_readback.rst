@@ -45,9 +45,11 @@ routing::
 Every pin was met by its net's wire on its own layer, and the router left no
 marker. The pin order ``spgemm_pins.csv`` is written by
 ``scripts/pin_order.tcl`` from the routed database and lists 1626 signal pins
-(west 513, north 408, east 513, south 192). Its thru_in_data[1] lies at
-61.788 um on M4 and thru_out_data[1] at 58.908 um on M4, so the pass-through
-bits do not yet face each other at every index in this layout.
+(west 513, north 408, east 513, south 192). In this layout only 2 of the 512
+pass-through data bits, and not the valid, lie at the same offset and on the
+same layer on the west and the east edge (thru_in_data[1] at 61.788 um on M4,
+thru_out_data[1] at 58.908 um on M4), so neighbouring engines do not yet meet
+by straight wires.
 
 Liberty
 -------
@@ -238,7 +240,7 @@ clock port's driving cell. The model gives clk one lumped pin capacitance
 net, whose resistance shields part of its load. At SS the driver's delay came
 out 1.61 ps (late) and 1.19 ps (early) longer in the top, which accounts for
 most of each core difference. pclk has a pin of 3.5 fF, and its differences
-are those of the model's table lookups, under 0.5 ps.
+are those of the model's table lookups, under 0.2 ps.
 
 The model's delay arcs are nominal, while its setup and hold arcs already hold
 the block's derates. The top must therefore derate cell and net delays by the
