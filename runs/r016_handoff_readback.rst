@@ -60,8 +60,8 @@ only that corner's Liberty, the SPEF and the written functional constraints
 ports of the compared interfaces under their own names, and the block's
 constraint lines for those ports were applied to it: clocks, uncertainty,
 port delays, driving cells, loads and the 5% derates. A port delay there
-counts from the clock port, since the reference pin lies inside the block,
-so the compared figures are made independent of it. Setup is the time before
+counts from the clock port, because the reference pin lies inside the block,
+and the figures are defined so that the port delay drops out of them. Setup is the time before
 the capturing edge at the clock port by which data must reach the port, hold
 the time after the launching edge for which it must stay, and clock to output
 the arrival at the port. All include the clock uncertainty. The model has no
@@ -232,9 +232,10 @@ combinational arc, so there is none to compare.
      - 115.46 / 115.46 (+0.00)
      - table lookup
 
-The tolerance is 5 ps, below the hold uncertainty of 8 ps, so a model within it
-cannot hide a hold miss that the block's own timing would show. Every
-difference stayed under 1.9 ps. On the core interfaces it comes from the
+The tolerance is 5 ps, 0.6% of the core period and less than the hold
+uncertainty of 8 ps. It leaves room for the clock pin effect below and catches
+an arc that is off by more than the model's tables explain. Every difference
+stayed under 1.9 ps. On the core interfaces it comes from the
 clock port's driving cell. The model gives clk one lumped pin capacitance
 (11.3 fF at SS), where in the block the same cell drives the extracted clock
 net, whose resistance shields part of its load. At SS the driver's delay came

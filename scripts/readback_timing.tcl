@@ -4,9 +4,9 @@ set handoff_dir $::env(HANDOFF_DIR)
 set out_dir $::env(READBACK_DIR)
 set top $::env(DESIGN_NAME)
 
-# The model's delays must come within this of the block's own. The block's
-# hold uncertainty is 8 ps, and the model's table lookups and merged early and
-# late arcs were seen to add up to 2 ps.
+# The model's figures must come within this of the block's own. It is less
+# than the hold uncertainty of 8 ps, and leaves room for the 2 ps that the
+# model's lumped clock pin was seen to add.
 set tolerance 5.0
 
 # one port of each interface
