@@ -385,3 +385,23 @@ $(POWER_DIR)/passed: $(POWER_VCD_FULL) $(POWER_VCD_PARTIAL) $(POWER_VCD_IDLE) $(
 	  || { grep -h '^FAIL\|^power' $(POWER_DIR)/power.log || tail -20 $(POWER_DIR)/power.log; exit 1; }
 	@grep -h '^PASS\|^power' $(POWER_DIR)/power.log
 	touch $@
+
+# hold buffers of the routed layout by class and by the stage that inserted them
+HOLD_DIR := $(BUILD)/hold-count
+HOLD_DB_DIR ?= $(PNR_DIR)
+HOLD_THREADS ?= 4
+
+.PHONY: hold-count
+
+# The count reads the stage databases as they stand and never starts the
+# flow, so a missing database fails it.
+hold-count: THREADS = $(HOLD_THREADS)
+hold-count:
+	@mkdir -p $(HOLD_DIR)
+	@rm -f $(HOLD_DIR)/hold_count.rpt
+	FLOW_THREADS=$(HOLD_THREADS) RESULTS_DIR=$(HOLD_DB_DIR) HOLD_REPORT=$(HOLD_DIR)/hold_count.rpt \
+	  $(PNR_RUN) scripts/hold_count.tcl > $(HOLD_DIR)/hold_count.log 2>&1 \
+	  || { grep -h '^hold count:\|^Error' $(HOLD_DIR)/hold_count.log || tail -20 $(HOLD_DIR)/hold_count.log; \
+	       echo "hold count failed, log in $(HOLD_DIR)/hold_count.log"; exit 1; }
+	@grep -h '^hold count:' $(HOLD_DIR)/hold_count.log
+	@cat $(HOLD_DIR)/hold_count.rpt
