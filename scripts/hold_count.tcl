@@ -15,13 +15,20 @@ foreach stage $stages {
 
 # The hold repair names its buffers hold<N>. The setup repair puts the same
 # masters down as rebuffer<N>, so the name tells the two apart. A hold buffer
-# must first appear in a stage that repairs hold and stay to the end.
+# must first appear in a stage that repairs hold and stay to the end, and
+# every other buffer that these stages add must carry a name of its own repair.
 set hold_pattern {^hold[0-9]+$}
-proc hold_buffers {} {
+set other_buffers {
+  setup {^rebuffer[0-9]+$}
+  slew {^load_slew[0-9]+$}
+  clock {^clkbuf_|_clock_buffer_[0-9]+$}
+}
+proc stage_cells {} {
   set found [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp $::hold_pattern [$inst getName]]} {
-      dict set found [$inst getName] [[$inst getMaster] getName]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+      dict set found [$inst getName] [$master getName]
     }
   }
   return $found
@@ -29,6 +36,7 @@ proc hold_buffers {} {
 
 # inserting stage of each hold buffer
 set inserted [dict create]
+set others [dict create]
 set previous [dict create]
 foreach stage $stages {
   if {$stage eq "eco"} {
@@ -36,21 +44,46 @@ foreach stage $stages {
   } else {
     read_db [file join $database_dir $stage.odb]
   }
-  set present [hold_buffers]
-  foreach name [dict keys $previous] {
+  set present [stage_cells]
+  dict for {name stage_of_name} $inserted {
     if {![dict exists $present $name]} {
-      error "hold buffer $name of the [dict get $inserted $name] stage is missing from the $stage database"
+      error "hold buffer $name of the $stage_of_name stage is missing from the $stage database"
     }
   }
-  foreach name [dict keys $present] {
-    if {![dict exists $previous $name]} {
+  set holding 0
+  dict for {name master} $present {
+    if {[regexp $hold_pattern $name]} {
+      incr holding
+    }
+    if {[dict exists $previous $name] || ![regexp {^(BUF|HB)} $master]} {
+      continue
+    }
+    if {[regexp $hold_pattern $name]} {
       if {$stage ni $repair_stages} {
         error "$name is in the $stage database, ahead of any hold repair"
       }
       dict set inserted $name $stage
+      continue
     }
+    if {$stage eq [lindex $stages 0]} {
+      continue
+    }
+    set kind {}
+    foreach {repair pattern} $other_buffers {
+      if {[regexp $pattern $name]} {
+        set kind $repair
+        break
+      }
+    }
+    if {$kind eq {}} {
+      error "buffer $name ($master), new in the $stage database, has the name of no repair"
+    }
+    dict incr others $kind
   }
-  puts "hold count: $stage database holds [dict size $present] hold buffers"
+  if {$holding != [dict size $inserted]} {
+    error "the $stage database holds $holding hold buffers, but [dict size $inserted] were inserted up to it"
+  }
+  puts "hold count: $stage database holds $holding hold buffers"
   set previous $present
   if {$stage ne "eco"} {
     ord::clear
@@ -99,6 +132,9 @@ proc net_driver {net} {
 proc real_driver {net} {
   set passed {}
   while {1} {
+    if {$net eq "NULL"} {
+      return {}
+    }
     set driver [net_driver $net]
     if {$driver eq {}} {
       return {}
@@ -119,6 +155,9 @@ proc real_loads {net} {
   while {[llength $front] > 0} {
     set next {}
     foreach net $front {
+      if {$net eq "NULL"} {
+        continue
+      }
       foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
           lappend loads [list port $bterm]
@@ -330,8 +369,9 @@ set corners {fast slow}
 foreach state {padded bare} {
   if {$state eq "bare"} {
     remove_buffers [get_cells [dict keys $inserted]]
-    if {[dict size [hold_buffers]] > 0} {
-      error "[dict size [hold_buffers]] hold buffers are left after their removal"
+    set left [llength [get_cells -quiet hold*]]
+    if {$left > 0} {
+      error "$left hold buffers are left after their removal"
     }
   }
   estimate_parasitics -placement
@@ -367,6 +407,7 @@ set total_area [tcl::mathop::+ {*}[dict values $area]]
 lappend lines [format "%-12s %8d %8d %8d %8d %10.1f" total {*}$row $total $total_area]
 lappend lines ""
 lappend lines "masters: [join [lmap {master count} $masters {list $master $count}] {, }]"
+lappend lines "other buffers that these stages added: [join [lmap {kind count} $others {list $kind $count}] {, }]"
 lappend lines [format "share: %d of %d standard cells (%.1f%%), %.1f of %.1f um2 of their area (%.1f%%)" \
                  $total $cell_count [expr {100.0 * $total / $cell_count}] \
                  $total_area $cell_area [expr {100.0 * $total_area / $cell_area}]]
