@@ -19,10 +19,52 @@ lassign [region_box $geometry north] left bottom right top
 set_io_pin_constraint -pin_names [port_names $north_ports] -region top:$left-$right
 
 # pass-through straight across the lower two bank rows
-set band_bottom [lindex $rows 0]
-set band_top [expr {[lindex $rows 1] + $height}]
-set_io_pin_constraint -pin_names [port_names $west_ports] -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names [port_names $east_ports] -region right:$band_bottom-$band_top
+# Each thru_out pin takes the height and layer of its thru_in twin, so that
+# engines placed side by side join by straight wires. The pins go up the band
+# in bit order on every other track of the two horizontal pin layers, spread
+# evenly over the band. The valid pin sits between the two halves of the data,
+# beside the clock gate that it enables, because its path is the shortest of
+# the bus.
+set tech [[ord::get_db] getTech]
+set band_bottom [expr {round([lindex $rows 0] * $dbu)}]
+set band_top [expr {round(([lindex $rows 1] + $height) * $dbu)}]
+set slots {}
+foreach layer_name $pin_layers_horizontal {
+  set layer [$tech findLayer $layer_name]
+  set width [$layer getMinWidth]
+  set length [expr {max($width, 2 * int(ceil([$layer getArea] / $width / 2.0)))}]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  for {set track 0} {$track < $count} {incr track $pin_spacing_tracks} {
+    set y [expr {$origin + $track * $step}]
+    if {$y - $width / 2 >= $band_bottom && $y + $width / 2 <= $band_top} {
+      lappend slots [list $y $layer_name $width $length]
+    }
+  }
+}
+set slots [lsort -integer -index 0 $slots]
+
+set thru_inputs {}
+set data_width [llength [get_ports thru_in_data*]]
+for {set bit 0} {$bit < $data_width} {incr bit} {
+  if {$bit == $data_width / 2} {
+    lappend thru_inputs thru_in_valid
+  }
+  lappend thru_inputs "thru_in_data\[$bit\]"
+}
+if {[llength $slots] < [llength $thru_inputs]} {
+  error "[llength $slots] pin slots in the pass-through band for [llength $thru_inputs] pins"
+}
+set stride [expr {double([llength $slots]) / [llength $thru_inputs]}]
+set edges [list [$die xMin] thru_in [$die xMax] thru_out]
+for {set index 0} {$index < [llength $thru_inputs]} {incr index} {
+  lassign [lindex $slots [expr {int($index * $stride)}]] y layer_name width length
+  foreach {x prefix} $edges {
+    regsub {^thru_in} [lindex $thru_inputs $index] $prefix name
+    place_pin -pin_name $name -layer $layer_name -force_to_die_boundary \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -pin_size [list [expr {double($length) / $dbu}] [expr {double($width) / $dbu}]]
+  }
+}
 
 # c out at the middle of the south edge beside the clock entry, the rest along it
 set c_left [expr {$die_middle - $c_out_span / 2}]

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow common.tcl]
 
 set target_utilization 0.62
 set target_aspect 1.5
@@ -181,6 +181,75 @@ foreach bterm [$block getBTerms] {
 }
 verdict pins [expr {$count > 0 && [llength $misplaced] == 0}] \
   "$count ports, [llength $misplaced] off their edge or layer [lrange $misplaced 0 2]"
+
+# pass-through twins: each thru_out pin at the height, on the layer and of the
+# width of its thru_in pin, in bit order up the band of the lower two bank
+# rows with valid between the halves of the data, centered on a track
+proc pin_shape {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set boxes [lmap bpin [$bterm getBPins] {$bpin getBoxes}]
+  if {[llength [concat {*}$boxes]] != 1} {
+    return {}
+  }
+  set box [lindex [concat {*}$boxes] 0]
+  list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set geometry [field_geometry]
+set band_bottom [expr {round([lindex [dict get $geometry rows] 0] * $dbu)}]
+set band_top [expr {round(([lindex [dict get $geometry rows] 1] + [dict get $geometry height]) * $dbu)}]
+set tracks {}
+foreach grid [$block getTrackGrids] {
+  if {[$grid getNumGridPatternsY] > 0} {
+    dict set tracks [[$grid getTechLayer] getName] [$grid getGridPatternY 0]
+  }
+}
+set data_width 0
+while {[$block findBTerm "thru_in_data\[$data_width\]"] ne "NULL"} {
+  incr data_width
+}
+set thru_pins {}
+for {set bit 0} {$bit < $data_width} {incr bit} {
+  if {$bit == $data_width / 2} {
+    lappend thru_pins thru_in_valid
+  }
+  lappend thru_pins "thru_in_data\[$bit\]"
+}
+set mismatched {}
+set last_center -1
+foreach name $thru_pins {
+  regsub {^thru_in} $name thru_out twin
+  set in_shape [pin_shape $name]
+  set out_shape [pin_shape $twin]
+  if {$in_shape eq {} || $out_shape eq {}} {
+    lappend mismatched "$name or $twin has no single pin shape"
+    continue
+  }
+  lassign $in_shape layer in_x0 y0 in_x1 y1
+  lassign $out_shape out_layer out_x0 out_y0 out_x1 out_y1
+  set center [expr {($y0 + $y1) / 2}]
+  set on_track 0
+  if {[dict exists $tracks $layer]} {
+    lassign [dict get $tracks $layer] origin count step
+    set on_track [expr {($center - $origin) % $step == 0 && ($center - $origin) / $step < $count}]
+  }
+  if {$out_layer ne $layer || $out_y0 != $y0 || $out_y1 != $y1} {
+    lappend mismatched "$twin [format %.3f [um $out_y0]] $out_layer against $name [format %.3f [um $y0]] $layer"
+  } elseif {$in_x0 != [$die xMin] || $out_x1 != [$die xMax]} {
+    lappend mismatched "$name or $twin off its edge"
+  } elseif {!$on_track} {
+    lappend mismatched "$name off the $layer tracks"
+  } elseif {$y0 < $band_bottom || $y1 > $band_top} {
+    lappend mismatched "$name outside the band"
+  } elseif {$center <= $last_center} {
+    lappend mismatched "$name out of bit order"
+  }
+  set last_center $center
+}
+verdict pass-through [expr {[llength $thru_pins] > 1 && [llength $mismatched] == 0}] \
+  "[llength $thru_pins] twins, [llength $mismatched] apart [lrange $mismatched 0 2]"
 
 # supply straps on M8 and M9, rails on M1 and M2, signal wires up to M7; the
 # macros' own stripes below M8 must lie over a macro
