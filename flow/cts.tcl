@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew -sink_clustering_size $cts_leaf_registers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -111,7 +111,12 @@ set region_rules {
 }
 
 # clock tree
+# Left to itself the tree builder may join up to 48 registers under one leaf
+# buffer. Neighbouring registers on a scan chain then sit under leaves up to
+# 60 ps apart at FF, and hold repair ran out of room for the padding. Leaves
+# of at most 20 registers kept the hops close.
 set cts_max_skew 25
+set cts_leaf_registers 20
 
 # repair after the clock tree and on the routes
 set cts_hold_margin 3
