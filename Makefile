@@ -147,7 +147,7 @@ $(BUILD)/check-floorplan/passed: $(STAMPS)/check-floorplan
 
 # sign-off of the whole level, then the project's own checks of the targets
 # that sign-off does not measure
-OWN_CHECKS ?= xcheck xcheck-synth thru-latency check-layout scan-check scan-sim equiv-route power handoff
+OWN_CHECKS ?= xcheck xcheck-synth thru-latency check-layout scan-check scan-sim equiv-route power handoff handoff-readback hold-count
 
 signoff:
 	@passed=0; failed=0; \
@@ -160,8 +160,13 @@ signoff:
 
 signoff-run: $(BUILD)/signoff/passed
 
+# a release holds the sign-off run to the release bars, with nothing open
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+
 $(STAMPS)/signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RTL) $(SIM_MODELS) $(BENCH_FILES) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED) $(SIGNOFF_FILES),$(shell signoff --version 2>&1))
+	$(call content_stamp,$(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RTL) $(SIM_MODELS) $(BENCH_FILES) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED) $(SIGNOFF_FILES),$(SIGNOFF_ARGS) $(shell signoff --version 2>&1))
 
 # The drop check's feed points lie on the routed M9 straps, so the committed
 # list must be the one that this layout gives.
@@ -169,7 +174,7 @@ $(BUILD)/signoff/passed: $(STAMPS)/signoff
 	@mkdir -p $(BUILD)/drop-sources
 	python3 scripts/bump_sources.py $(FINAL_DEF) $(BUILD)/drop-sources/sources.toml
 	@cmp -s $(BUILD)/drop-sources/sources.toml $(DROP_SOURCES) || { echo "$(DROP_SOURCES) does not match this layout: run make power-sources"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	touch $@
 
 signoff-ci: $(BUILD)/signoff-ci/passed
@@ -405,3 +410,8 @@ hold-count:
 	       echo "hold count failed, log in $(HOLD_DIR)/hold_count.log"; exit 1; }
 	@grep -h '^hold count:' $(HOLD_DIR)/hold_count.log
 	@cat $(HOLD_DIR)/hold_count.rpt
+
+# the power reports of the hand-off
+$(HANDOFF_DIR)/$(TOP)_power_%.rpt: $(POWER_DIR)/passed
+	@mkdir -p $(@D)
+	cp $(POWER_DIR)/$*.rpt $@

@@ -66,7 +66,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := constraints/$(TOP)_handoff.sdc
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 HANDOFF_PINS := $(HANDOFF_DIR)/$(TOP)_pins.csv
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef _func.sdc _shift.sdc) $(HANDOFF_LIBS) $(HANDOFF_PINS)
+HANDOFF_POWER := $(foreach load,idle partial full,$(HANDOFF_DIR)/$(TOP)_power_$(load).rpt)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef _func.sdc _shift.sdc) $(HANDOFF_LIBS) $(HANDOFF_PINS) $(HANDOFF_POWER)
 HANDOFF_RUN = RESULTS_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_FILE=$(HANDOFF_SDC) $(PNR_RUN) flow/handoff.tcl
 
 .PHONY: handoff
