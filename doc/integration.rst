@@ -5,15 +5,117 @@ Chemung-SPGEMM integration notes
 Chemung-SPGEMM is delivered as one flat ASAP7 hard macro, one for each of the
 accelerator's engines. It takes A rows from an A source, fetches B rows from a
 fetch unit, sends C rows to a C sink, is configured over APB4 and carries the
-west neighbour's result bus through to the east. This note gives what the chip
-must provide around the block and what it receives. The ports, protocols and
-registers are specified in Chemung-SPGEMM interface, and the design and its
-budgets in Chemung-SPGEMM specification.
+west neighbour's result bus through to the east. The die is 303.426 x
+203.850 um, and the block is signed off at 1.2 GHz (run r014). The ports,
+protocols and registers are specified in Chemung-SPGEMM interface, and the
+design and its budgets in Chemung-SPGEMM specification.
 
 The merge tree has seven leaves, which the ID register reports, so an A row may
 hold at most seven nonzeros. Longer rows must be split upstream, and their
 partial C rows returned as B rows. A longer row that reaches the block keeps its
 first seven nonzeros and is reported as an error.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds the views of the routed block into ``build/handoff/``
+from the flow's final database, the one that the final DEF is written from. It
+fails unless every view exists and is not empty, each Liberty view reads into
+OpenSTA alone and holds the cell spgemm, and the pin order says that it is
+generated and lists every signal pin of the LEF. ``make handoff-readback`` then
+reads the views as the chip will, as described under Read-back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - View
+     - File
+     - Content and use
+   * - GDS
+     - spgemm.gds
+     - The routed layout merged with the standard cells' layouts by ``make gds``.
+       The SRAMs are the PDK's abstract memory models and have no layout of
+       their own, so the chip must merge the real memories' layouts.
+   * - LEF
+     - spgemm.lef
+     - Abstract for placement and routing. The outline is closed on every layer
+       from M1 to M9, the signal pins lie on M4 to M7 and the supply pins are
+       the M9 straps. The M8 mesh belongs to the block and has no pins.
+   * - Liberty
+     - spgemm_SS.lib, spgemm_TT.lib, spgemm_FF.lib
+     - Timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
+       0 C), from the extracted routed wires with propagated clocks. Each is
+       written in a session with only its own corner loaded. The inputs are
+       left undriven (``constraints/spgemm_handoff.sdc``), since the chip times
+       its own driver into each input. Estimate where an arc passes an SRAM.
+   * - Netlist
+     - spgemm.v
+     - The routed netlist with its scan chains, clock tree and hold buffers,
+       for chip simulation, equivalence and test. Tap and fill cells are left
+       out.
+   * - SPEF
+     - spgemm.spef
+     - Parasitics of the routed wires with couplings, from the kit's
+       extraction rules. The rules hold one model, so one file serves every
+       corner.
+   * - SDC
+     - spgemm_func.sdc, spgemm_shift.sdc
+     - The constraints of each mode as the timer wrote them on the routed
+       design, for timing the block flat in the chip.
+   * - Pin order
+     - spgemm_pins.csv
+     - Edge, layer, offset and width of every signal pin, for the west and
+       east neighbours and the chip floorplan (see Pin order file).
+   * - Power
+     - power_idle.rpt, power_partial.rpt, power_full.rpt
+     - Power at TT at idle, partial load and full load, copied from the
+       reports of ``make power`` (see Power). The macro rows are estimates.
+
+The SDC files are written out by the timer rather than copied, because each
+port budget counts from the mean clock arrival of this layout, which a helper
+of the sign-off command works out as the SDC is read. The written files name
+one register clock pin of each clock as the reference pin (chosen at the slow
+corner) and need no helper. They hold no comments, and the reason for each
+exception is given in the mode's own file under ``constraints/``.
+
+Liberty views
+-------------
+
+The delay arcs of the Liberty views are nominal, while their setup and hold
+arcs already hold the block's derates. The chip must therefore derate cell and
+net delays by 5% (0.95 early, 1.05 late) when it times with the views, and leave
+the setup and hold checks alone. Without that derate the clock to output of
+c_out_data[0] came out 25.6 ps earlier than the block's own at SS (run r016).
+
+write_timing_model leaves out path exceptions given with ``-to``, which here
+bound the crossings between clk and pclk. No port has arcs to both clocks except
+rst_n, so no port arc is affected, but a view may be tighter than the block on
+those internal paths. The rst_n and presetn bounds appear as setup arcs.
+
+Read-back
+---------
+
+``make handoff-readback`` reads the abstract LEF into the router in a top that
+places the block and routes registers to block pins on both pin layers of every
+edge, and holds every line of the pin order to the LEF. It then reads each
+Liberty view into the timer in a top carrying the block's ports and compares
+setup, hold and clock to output with the block's own extracted timing at the
+same corner, failing beyond 5 ps. Run r016 gives the results.
+
+.. list-table:: Read-back of the signed-off layout (run r016)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Result
+   * - Signal pins in the pin order that agree with the LEF
+     - 1,626 of 1,626 (west 513, north 408, east 513, south 192)
+   * - Top routed to the block's pins
+     - 19 nets, 0 markers
+   * - Largest difference of a Liberty view from the block
+     - under 1.9 ps at SS, TT and FF (limit 5 ps)
 
 
 Fetch unit
@@ -149,70 +251,3 @@ functional operation and change only while the clocks run at the shift rate or
 are stopped. The scan flops have an inverting output, so data inverts at each
 flop along a chain, and the chains' order and length are read from the final
 netlist.
-
-
-Hand-off views
-==============
-
-``make handoff`` builds the views of the routed block into ``build/handoff/``
-from the flow's final database, the one that the final DEF is written from. Each
-Liberty view is written in a session of its own with only its corner's Liberty
-loaded, because with several corners loaded the fast view would take the slow
-clock-to-output. The target fails unless every view exists and is not empty, and
-unless each Liberty view reads into OpenSTA alone and holds the cell spgemm.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 22 46 22
-
-   * - View
-     - File
-     - Made by
-     - Checked for
-   * - GDS
-     - spgemm.gds
-     - ``make gds``, which merges the routed layout with the standard cells'
-       layouts. The SRAMs are the PDK's abstract memory models and have no
-       layout of their own.
-     - present, not empty
-   * - LEF
-     - spgemm.lef
-     - write_abstract_lef. The outline is closed on every layer from M1 to M9,
-       the signal pins lie on M4 to M7 and the supply pins are the M9 straps.
-       The M8 straps belong to the block and are not pins.
-     - present, not empty
-   * - Liberty
-     - spgemm_SS.lib, spgemm_TT.lib, spgemm_FF.lib
-     - write_timing_model at one corner, on parasitics extracted from the routed
-       wires, with propagated clocks and the functional constraints read through
-       ``constraints/spgemm_handoff.sdc``, which leaves the inputs undriven
-     - present, not empty, read by OpenSTA, cell spgemm
-   * - Netlist
-     - spgemm.v
-     - The routed netlist as the flow writes it, with its scan chains and clock
-       tree. Tap and fill cells are left out.
-     - present, not empty
-   * - SPEF
-     - spgemm.spef
-     - extract_parasitics with the kit's extraction rules, couplings included.
-       The rules hold one model, so one file serves every corner.
-     - present, not empty
-   * - SDC
-     - spgemm_func.sdc, spgemm_shift.sdc
-     - write_sdc on the routed design, with one mode's constraints read in each
-       session
-     - present, not empty
-
-The constraints are written out by the timer rather than copied, because each
-port budget counts from the mean clock arrival of this layout, which a helper of
-the sign-off command works out as the SDC is read. The written files name the
-register clock pin that serves as the reference pin (chosen at the slow corner)
-and need no helper. They hold no comments, and the reason for each exception is
-given in the mode's own file under ``constraints/``.
-
-The timing views have no input drivers, since the chip times its own driver into
-each input. write_timing_model leaves out path exceptions with -to, which here
-bound the crossings between clk and pclk, so a view may be tighter than the
-block on those paths. The SRAM models have typical timing views only, so the
-Liberty views and every timing and power figure that rests on the SRAMs are
-estimates.
