@@ -118,6 +118,152 @@ same corner, failing beyond 5 ps. Run r016 gives the results.
      - under 1.9 ps at SS, TT and FF (limit 5 ps)
 
 
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 22 38
+
+   * - Clock
+     - Entry pin
+     - Period
+     - Domain
+   * - clk
+     - South edge, rising edge, on M5 at the middle of the edge (151.692 um from
+       the lower-left corner)
+     - 833 ps (1.2 GHz), 5 ns in shift
+     - Every unit except the APB state machine
+   * - pclk
+     - South edge, rising edge, on M5 among the APB pins (offset in the pin
+       order)
+     - 10 ns (100 MHz), 5 ns in shift
+     - The APB state machine
+
+clk is the engine's core clock, the clock of its HBM3E pseudo-channel. The A
+source, the fetch unit, the C sink and both pass-through neighbours must be
+synchronous to it. pclk is asynchronous to clk, with no phase relation assumed,
+and only the APB handshake and the reset synchronizers cross between them.
+Both clocks must run during either reset, since every flop resets
+synchronously. The block was timed with 25 ps of setup and 8 ps of hold
+uncertainty on both clocks.
+
+The register tree of clk is built with a skew bound of 25 ps. The memory
+macros are clocked early on branches of their own, at least 63.0 ps ahead of
+their registers at FF (run r012), as Chemung-SPGEMM specification describes in
+section Timing budget. The run records give no insertion delay for the
+signed-off layout, and the Liberty views carry it in their arcs from each clock
+pin.
+
+
+Reset sequencing
+================
+
+Each reset is asserted asynchronously and taken through a two-flop synchronizer
+in its own domain. The behaviour of each reset alone is given in
+Chemung-SPGEMM interface, section Resets, and its derivation in
+Chemung-SPGEMM specification, section Resets. The chip needs these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rule
+     - Figure
+   * - Minimum length of rst_n and of presetn, both clocks running
+     - 40 ns (four pclk cycles)
+   * - Order of release at power-up
+     - either
+   * - Last clk edge after rst_n falls at which a transfer may still complete
+       (its data is lost)
+     - edge 3
+   * - First clk edge after rst_n rises with b_fill_ready high
+     - edge 4
+   * - a_in_ready after rst_n
+     - low until CTRL.ENABLE is written with 1
+   * - Earliest APB setup phase after rst_n rises that is carried out normally
+     - four pclk cycles after
+   * - APB access starting in the first three pclk cycles after presetn rises
+     - waits, then carried out
+   * - thru_out_valid after power-up
+     - unknown until thru_in_valid has been low for 3 clk cycles
+
+rst_n may be asserted alone during operation. Rows in flight are then lost,
+and the fetch unit must be reset with it, because it must drop every request
+that it holds and never answer a request taken before the reset. presetn may
+be asserted alone without disturbing the core. The pass-through has no reset
+and keeps running through rst_n. Where several engines pass the bus on in
+turn, each adds its three cycles before thru_out_valid is known. Both resets
+must be applied after a scan test.
+
+
+Port budgets
+============
+
+The port budgets of the Chemung-SPGEMM statement of work are the delays outside
+the block, as ``constraints/spgemm_func.sdc`` sets them. Each counts from the
+mean arrival of its clock at the block's own registers, not from the clock
+pin, so the budgets follow the block's clock tree. The chip's registers that
+meet these ports must be clocked at about that arrival, that is the clock at
+the block's pin plus the block's insertion delay. Timing with the Liberty views
+accounts for this, since their arcs count from the clock pin. Every minimum
+delay is 0, so an input may change as early as the reference clock arrival,
+and the outside needs no hold time at an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 10 13 13
+
+   * - Interface
+     - Ports
+     - Clock
+     - In (ps)
+     - Out (ps)
+   * - A in
+     - a_in_valid, a_in_data, a_in_last, a_in_ready
+     - clk
+     - 335
+     - 335
+   * - B request and B fill
+     - b_req_*, b_fill_*
+     - clk
+     - 455
+     - 455
+   * - C out
+     - c_out_valid, c_out_data, c_out_last, c_out_ready
+     - clk
+     - 375
+     - 375
+   * - Pass-through
+     - thru_in_*, thru_out_*
+     - clk
+     - 415
+     - 415
+   * - APB
+     - paddr, psel, penable, pwrite, pwdata, pstrb, pprot, pready, prdata,
+       pslverr
+     - pclk
+     - 4,000
+     - 4,000
+   * - Scan, chains 0 to 14, and scan_en
+     - scan_en, scan_in[14:0], scan_out[14:0]
+     - clk
+     - 333
+     - 333
+   * - Scan, chain 15
+     - scan_in[15], scan_out[15]
+     - pclk
+     - 4,000
+     - 4,000
+
+The scan budgets are 40% of the period, and scan_en is held at 0 in the
+functional mode. In the shift mode every port has 40% of the 5 ns period,
+2,000 ps. The block was signed off with a BUFx2_ASAP7_75t_L driving each input
+and 4 fF on every port, and every port has a buffer of its own. rst_n and
+presetn have no budget. They are bounded inside to one core period from the
+pin to their synchronizers.
+
+
 Fetch unit
 ==========
 
@@ -147,36 +293,6 @@ has a reserved slot, so the fetch unit needs no storage for back-pressure from t
 block. The block reaches its throughput target with a fetch latency of up to
 about 108 cycles from a request's acceptance to its fragment's first word, and a
 longer latency lowers the root rate.
-
-
-Clocks
-======
-
-clk is the engine's core clock at 1.2 GHz, the clock of its HBM3E pseudo-channel.
-The A source, the fetch unit and the C sink must be synchronous to it. pclk is the
-APB clock at 100 MHz and is asynchronous to clk, with no phase relation assumed.
-Both clocks must run during either reset, since every reset in the block is
-synchronous. In scan shift both clocks run at 200 MHz.
-
-
-Reset sequencing
-================
-
-At power-up both rst_n and presetn are asserted for at least 40 ns with both
-clocks running. They may be asserted and released in any order. After rst_n is
-released the core is empty with ENABLE cleared, so A in stays not ready until
-software sets ENABLE over APB.
-
-rst_n may be asserted alone during operation. Rows in flight are then lost, the
-fetch unit must be reset with it, and the first C row after the reset belongs to
-the first A row accepted after it. presetn may be asserted alone without
-disturbing the core.
-
-The pass-through is not reset and keeps running through rst_n, so the neighbour's
-results pass while this engine is in reset. After power-up thru_out_valid is
-unknown until thru_in_valid has been held at a known low for three clk cycles, and
-the logic on the east must ignore it until then. Where several engines pass the
-bus on in turn, each adds its three cycles.
 
 
 Pins
