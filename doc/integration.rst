@@ -309,7 +309,7 @@ Pins
      - A in, B request, B fill
      - M5, M7
    * - South
-     - clk, rst_n, C out, APB, scan
+     - clk, pclk, rst_n, presetn, C out, APB, scan
      - M5, M7
    * - West
      - thru_in_valid, thru_in_data
@@ -318,14 +318,62 @@ Pins
      - thru_out_valid, thru_out_data
      - M4, M6
 
-The north pins are grouped above the middle of the edge, and C out lies near the
-middle of the south edge beside clk. The pass-through pins lie level with the
-lower two macro rows. Bit i of thru_out_data on the east edge is at the same
-height and on the same layer as bit i of thru_in_data on the west edge, and the
-valid pins are likewise level. Neighbouring engines placed side by side therefore
-connect by straight wires, each engine's east pins facing the next engine's west
-pins. The pin order, with each pin's edge, layer and offset, is written with the
-hand-off views and serves both the west and the east neighbour.
+The north pins are grouped above the middle of the edge, where the A queue and
+the fill registers sit. C out lies near the middle of the south edge beside
+clk, and the APB and scan pins are spread along the rest of it. Every signal
+pin is listed with its place in the pin order.
+
+Pass-through pins
+-----------------
+
+Every thru_in pin and its thru_out twin sit at exactly the same offset from the
+die's lower-left corner, on the same layer and with the same width. They are
+placed in bit order up the west and east edges, thru_in_valid and
+thru_out_valid lowest and then data bit 0 upward, on every other track of M4 and
+M6. They are spread evenly over the band of the lower two bank rows, about 56.4
+to 150.3 um above the die's lower edge. Engines placed side by side therefore
+abut with straight wires, each engine's east pins facing the next engine's west
+pins. The flow places these pins by index (``flow/pins.tcl``), and the
+floorplan check fails on any pair that differs.
+
+The chip must keep this alignment. Abutted engines must have the same
+orientation, with no mirroring, and the same y offset. A chip that puts a
+repeater or a register between two engines must keep each bit's layer and
+order, and each side of it has the 415 ps budget of its port. A register there
+adds one cycle to the bus latency, which is 3 clk cycles through each engine.
+
+Pin order file
+--------------
+
+The pin order ``spgemm_pins.csv`` is written with the hand-off views by
+``scripts/pin_order.tcl`` from the routed database, and serves both the west
+and the east neighbour. Its first line says that it is generated and by which
+script, and its second line names the columns. Each further line gives one
+signal pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - pin
+     - Port name, with its bit (thru_in_data[0])
+   * - edge
+     - west, east, north or south
+   * - layer
+     - Metal layer of the pin
+   * - offset_um
+     - Pin centre along its edge, measured from the die's lower-left corner
+   * - width_um
+     - Pin width along its edge
+
+The west and east pins are listed from the bottom up, and the north and south
+pins from the left. The supply pins are M9 straps over the whole block and are
+not listed. ``make handoff`` fails unless the file lists every signal pin of
+the LEF. ``make handoff-readback`` also holds every line to the LEF in edge,
+layer, offset and width, and routes a top that reaches pins on both layers of
+every edge.
 
 
 Power grid
