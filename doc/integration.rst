@@ -379,27 +379,115 @@ every edge.
 Power grid
 ==========
 
-The block is fed from the accelerator's bumps on M9. Its power mesh uses M8 and
-M9, and the macros are joined to it by M7 stripes over their own area. Its
-static drop of at most 2.5% per rail is counted from the bump source points,
-and any drop above the bumps belongs to the chip. The power grid assumes:
+The block is fed from the accelerator's bumps on M9. Its static drop of at most
+2.5% of 0.7 V per rail (17.5 mV) is counted from the bump points, and any drop
+above the bumps belongs to the chip. The grid is described in Chemung-SPGEMM
+specification, section Power grid.
 
-* each rail on its own square bump array of 50 um pitch, with a VDD bump at the
-  centre of the block,
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 32 28
+
+   * - Part
+     - Layer
+     - Width (um)
+     - Pitch for each net (um)
+     - Direction
+   * - Straps (supply pins)
+     - M9
+     - 1.4
+     - 5.0, VDD and VSS 2.5 apart, 60 of each
+     - North to south over the core
+   * - Mesh
+     - M8
+     - 0.12
+     - 0.54
+     - East to west
+   * - Macro stripes
+     - M7
+     - 0.544
+     - 6.0 over banks, 2.4 over register files
+     - Over the macros only
+   * - Rails
+     - M1, M2
+     - 0.018
+     - 0.54
+     - Along the rows
+
+The drop figures assume this bump array, which stands in for the chip's bump
+map:
+
+* each rail on its own square array of 50 um pitch, with a VDD bump at the
+  centre of the die,
 * the VSS array shifted 25 um east of the VDD array, in the same rows,
-* pads of 16 um, each feeding the M9 straps of its rail that lie under it, along
-  the length of the pad.
+* pads of 16 um, each feeding the M9 straps of its rail that lie under it.
 
-Over the die of 303.5 x 203.6 um this gives 35 VDD and 30 VSS pads. The drop
-check feeds each rail at points 2 um apart along those straps, which
-scripts/bump_sources.py writes from the routed layout into
-signoff/spgemm_sources.toml (make power-sources). The script stops if a pad has
-no strap of its rail under it or a point lies off its rail's M9 wire. Every
-SRAM macro, the A queue and the C FIFO included, is counted at 1.5 mW on top of
-its Liberty power, so the drop rests on an estimate.
+Over the die this gives 35 VDD and 30 VSS pads. ``scripts/bump_sources.py``
+turns them into source points 2 um apart along those straps, 630 on each rail,
+and writes them from the routed layout into ``signoff/spgemm_sources.toml``
+(``make power-sources``). The script stops if a pad has no strap of its rail
+under it or a point lies off its rail's M9 wire, and ``make signoff`` stops if
+the committed points differ from the layout's.
 
-A bump map that gives a rail fewer bumps than this over the block, or places
-the arrays otherwise, needs a new drop run with its own source points.
+.. figures: r014
+
+.. list-table:: Static drop at full load, TT
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - VDD
+     - VSS
+     - Run
+   * - Worst drop, at the A queue
+     - 1.38% (9.69 mV)
+     - 1.59% (11.1 mV)
+     - r014
+   * - Power drawn, each SRAM at 1.5 mW on top of its Liberty power
+     - 116.0 mW
+     -
+     - r014
+
+The bump array is an assumption. When the chip's bump map is known, the pitch,
+offset and pad size in ``scripts/bump_sources.py`` must be set to it, the
+points written again with ``make power-sources``, and the drop run again. A map
+that gives a rail fewer bumps over the block than this one can raise the drop
+above the limit.
+
+
+Power
+=====
+
+``make power`` runs the testbench on the routed netlist with the kit's cell
+models, with the pass-through quiet and scan_en low, and computes power at TT
+from that activity with parasitics that it extracts itself. The loads are defined in Chemung-SPGEMM specification, section
+Workloads. The hand-off carries its three reports.
+
+.. list-table:: Power at TT (run r013)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Load
+     - Standard cells (mW)
+     - Macros, Liberty (mW)
+     - Total (mW)
+   * - Full
+     - 27.949
+     - 60.243
+     - 88.192
+   * - Partial (two leaves)
+     - 11.617
+     - 60.203
+     - 71.820
+   * - Idle
+     - 2.489
+     - 60.190
+     - 62.679
+
+Standard-cell power at idle is 8.9% of full load and with two leaves 41.6%. The
+macro figures come from typical-only abstract views and are estimates. The drop
+check adds 1.5 mW for each of the 16 memory macros, which gives 116.0 mW at full
+load (run r014).
 
 
 Scan
