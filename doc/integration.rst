@@ -493,13 +493,121 @@ load (run r014).
 Scan
 ====
 
-The block has sixteen scan chains, stitched by placement. Chains 0 to 14 are
-clocked by clk and run from scan_in[14:0] to scan_out[14:0], and chain 15 is
-clocked by pclk and runs from scan_in[15] to scan_out[15]. Shift runs with
-scan_en high and both clocks at 200 MHz. scan_en also enables every clock gate,
-so every flop shifts. scan_en is timed only in the shift mode, at 200 MHz, and
-the functional timing assumes it at 0, so it must be held low throughout
-functional operation and change only while the clocks run at the shift rate or
-are stopped. The scan flops have an inverting output, so data inverts at each
-flop along a chain, and the chains' order and length are read from the final
-netlist.
+The block has sixteen scan chains stitched after placement, and every flop is
+a scan flop. There is no test-mode pin. scan_en high selects the scan input of
+every flop and opens every clock gate, so every flop shifts on its own clock.
+
+.. list-table:: Chains of the signed-off layout (run r012, make scan-check)
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - Chain
+     - Clock
+     - Ports
+     - Flops
+   * - 0 to 14
+     - clk
+     - scan_in[n] to scan_out[n]
+     - 1,841 (1,842 on chains 6 and 12)
+   * - 15
+     - pclk
+     - scan_in[15] to scan_out[15]
+     - 54
+
+The chains hold all 27,671 flops. The clk chains are balanced to within 1% of
+each other, so one load takes 1,842 shifts, about 9.2 us at 200 MHz. The ASAP7
+scan flop has an inverting output, so whether a chain inverts from scan_in to
+scan_out depends on its flops and repeaters, and the order, length and
+inversion of each chain must be read from the final netlist.
+
+Shift runs with scan_en high and both clocks at 200 MHz
+(``constraints/spgemm_shift.sdc``). No chain crosses between clk and pclk, and
+their trees are not balanced to each other, so the two clocks need no phase
+relation in shift. scan_en is timed only in the shift mode, with 2,000 ps
+outside the block counted from the clk arrival, into every scan-enable pin and
+clock gate of both clocks. The functional mode holds it at 0. It must therefore
+be low throughout functional operation and change only while the clocks run at
+the shift rate or are stopped. With scan_en free the shift mode also times
+every functional path at 200 MHz. ``make scan-check`` checks the chains'
+structure on the final layout and ``make scan-sim`` shifts through every chain
+in simulation (``scripts/scan_chains.tcl``, ``scripts/scan_shift.tcl``).
+
+
+Hold buffers
+============
+
+Hold at FF with 5% derates is met with hold buffers, which the netlist carries
+as ordinary cells. Most of them lie on short flop-to-flop paths, the scan paths
+among them (Chemung-SPGEMM specification, section Cell, area and power budget).
+A chip that retimes the block flat should expect them and keep them.
+
+.. hold count: to be filled from run r015
+
+.. list-table:: Hold buffers by class of path
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Class
+     - Count
+   * - Scan hop
+     - see runs/r015
+   * - Functional
+     - see runs/r015
+   * - From macro
+     - see runs/r015
+   * - Port
+     - see runs/r015
+
+
+Estimates
+=========
+
+The memory macros are the PDK's abstract models, with typical Liberty views
+only and no layout. Every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Basis
+   * - Macro timing
+     - The typical view at every corner (clock to output 218 ps, setup and
+       hold 50 ps), derated by 10% each way in both modes. Every Liberty arc
+       and slack through an SRAM is an estimate.
+   * - Macro power
+     - About 60 mW for the 16 macros from their typical views, plus 1.5 mW for
+       each in the drop, as the Chemung-SPGEMM statement of work sets it.
+   * - Macro pins
+     - The abstract LEF of each model, with its pins on M4, on which the
+       routing to the macros and their M7 stripes rest.
+   * - Static drop
+     - The macro power above and the assumed bump array.
+
+
+Not checked
+===========
+
+The block signs off whole (run r014). These were not checked, or were checked
+only in part:
+
+* Sign-off's antenna check gave not applicable, so the routed wires were not
+  checked for antennas.
+* The GDS has 93,994 DRC markers in 16 rules that stock blocks break too
+  (run r012).
+* The memory macros have typical views only and no layout.
+* The bump array is assumed, not taken from the chip's bump map.
+* The Liberty views were compared with the block for one bit of each
+  interface, in the functional mode only. rst_n, presetn, the scan ports and
+  the clock insertion arcs were not compared (run r016).
+* The same timer wrote the Liberty views and timed the block, and no second
+  timer was run.
+* The GDS, the netlist and the shift-mode SDC were checked only for being there
+  and not empty. In the LEF read-back the supply pins were not connected and
+  1,607 signal pins were left open, held only to the pin order (run r016).
+* Power is from zero-delay activity, so glitch power is left out, and was found
+  at TT only (run r013).
+* No check of the project covers electromigration, dynamic drop or crosstalk
+  noise.
+* No test patterns were generated. Only the chains' shift was simulated.
+* The count of hold buffers by class waits for run r015.
