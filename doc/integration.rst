@@ -121,22 +121,23 @@ same corner, failing beyond 5 ps. Run r016 gives the results.
 Clocks
 ======
 
+Both clocks enter on the south edge and are active on the rising edge.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 22 38
+   :widths: 10 34 20 36
 
    * - Clock
-     - Entry pin
+     - Pin
      - Period
      - Domain
    * - clk
-     - South edge, rising edge, on M5 at the middle of the edge (151.692 um from
-       the lower-left corner)
+     - M5, at the middle of the south edge (151.692 um from the lower-left
+       corner)
      - 833 ps (1.2 GHz), 5 ns in shift
      - Every unit except the APB state machine
    * - pclk
-     - South edge, rising edge, on M5 among the APB pins (offset in the pin
-       order)
+     - M5, among the APB pins (offset in the pin order)
      - 10 ns (100 MHz), 5 ns in shift
      - The APB state machine
 
@@ -161,8 +162,9 @@ Reset sequencing
 
 Each reset is asserted asynchronously and taken through a two-flop synchronizer
 in its own domain. The behaviour of each reset alone is given in
-Chemung-SPGEMM interface, section Resets, and its derivation in
-Chemung-SPGEMM specification, section Resets. The chip needs these figures.
+Chemung-SPGEMM interface, section Resets, and the derivation of the minimum
+length in Chemung-SPGEMM specification, section Resets. The chip's reset logic
+must keep the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +191,8 @@ Chemung-SPGEMM specification, section Resets. The chip needs these figures.
      - unknown until thru_in_valid has been low for 3 clk cycles
 
 rst_n may be asserted alone during operation. Rows in flight are then lost,
-and the fetch unit must be reset with it, because it must drop every request
-that it holds and never answer a request taken before the reset. presetn may
-be asserted alone without disturbing the core. The pass-through has no reset
+and the fetch unit is reset with it (see Fetch unit). presetn may be asserted
+alone without disturbing the core. The pass-through has no reset
 and keeps running through rst_n. Where several engines pass the bus on in
 turn, each adds its three cycles before thru_out_valid is known. Both resets
 must be applied after a scan test.
@@ -200,8 +201,8 @@ must be applied after a scan test.
 Port budgets
 ============
 
-The port budgets of the Chemung-SPGEMM statement of work are the delays outside
-the block, as ``constraints/spgemm_func.sdc`` sets them. Each counts from the
+The port budgets of Chemung-SPGEMM statement of work, section Targets, are the
+delays outside the block, as ``constraints/spgemm_func.sdc`` sets them. Each counts from the
 mean arrival of its clock at the block's own registers, not from the clock
 pin, so the budgets follow the block's clock tree. The chip's registers that
 meet these ports must be clocked at about that arrival, that is the clock at
@@ -245,8 +246,8 @@ and the outside needs no hold time at an output.
      - pclk
      - 4,000
      - 4,000
-   * - Scan, chains 0 to 14, and scan_en
-     - scan_en, scan_in[14:0], scan_out[14:0]
+   * - Scan, chains 0 to 14
+     - scan_in[14:0], scan_out[14:0]
      - clk
      - 333
      - 333
@@ -256,9 +257,9 @@ and the outside needs no hold time at an output.
      - 4,000
      - 4,000
 
-The scan budgets are 40% of the period, and scan_en is held at 0 in the
-functional mode. In the shift mode every port has 40% of the 5 ns period,
-2,000 ps. The block was signed off with a BUFx2_ASAP7_75t_L driving each input
+The scan budgets are 40% of the period. scan_en is held at 0 in the
+functional mode and timed only in the shift mode, where every port has 40% of
+the 5 ns period, 2,000 ps. The block was signed off with a BUFx2_ASAP7_75t_L driving each input
 and 4 fF on every port, and every port has a buffer of its own. rst_n and
 presetn have no budget. They are bounded inside to one core period from the
 pin to their synchronizers.
@@ -460,8 +461,9 @@ Power
 
 ``make power`` runs the testbench on the routed netlist with the kit's cell
 models, with the pass-through quiet and scan_en low, and computes power at TT
-from that activity with parasitics that it extracts itself. The loads are defined in Chemung-SPGEMM specification, section
-Workloads. The hand-off carries its three reports.
+from that activity with parasitics that it extracts itself. The loads are
+defined in Chemung-SPGEMM specification, section Workloads. The hand-off
+carries the three reports.
 
 .. list-table:: Power at TT (run r013)
    :header-rows: 1
