@@ -539,8 +539,9 @@ Every flop is a scan flop. Sixteen chains are stitched by placement, fifteen on
 clk (scan_in[14:0] to scan_out[14:0]) and one on pclk (scan_in[15] to
 scan_out[15]). Chain 15 holds only the APB side's few pclk flops, so the clk
 chains share the other flops, about 1,720 each, and one load takes about 8.6 us
-at the shift rate of 200 MHz. The ASAP7 scan flop has an inverting output only, so
-data inverts at each flop along a chain. No chain ends on a synchronizer's first
+at the shift rate of 200 MHz. The chains of the routed layout are given in
+Chemung-SPGEMM integration notes, section Scan. The ASAP7 scan flop has an
+inverting output only, so data inverts at each flop along a chain. No chain ends on a synchronizer's first
 stage, since its output would then reach a scan port without a second stage. In
 the RTL, scan_in is unread and scan_out is tied to zero.
 
