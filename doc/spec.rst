@@ -541,9 +541,10 @@ scan_out[15]). Chain 15 holds only the APB side's few pclk flops, so the clk
 chains share the other flops, about 1,720 each, and one load takes about 8.6 us
 at the shift rate of 200 MHz. The chains of the routed layout are given in
 Chemung-SPGEMM integration notes, section Scan. The ASAP7 scan flop has an
-inverting output only, so data inverts at each flop along a chain. No chain ends on a synchronizer's first
-stage, since its output would then reach a scan port without a second stage. In
-the RTL, scan_in is unread and scan_out is tied to zero.
+inverting output only, so data inverts at each flop along a chain. No chain
+ends on a synchronizer's first stage, since its output would then reach a scan
+port without a second stage. In the RTL, scan_in is unread and scan_out is tied
+to zero.
 
 scan_en drives the test pin of every clock gate, so every flop shifts whatever
 its gate's enable, and after the flow's flop swap it drives the scan enable of
