@@ -74,10 +74,10 @@ reads the views as the chip will, as described under Read-back.
        reports of ``make power`` (see Power). The macro rows are estimates.
 
 The SDC files are written out by the timer rather than copied, because each
-port budget counts from the mean clock arrival of this layout, which a helper
+port budget counts from the mean clock arrival of this layout, which a procedure
 of the sign-off command works out as the SDC is read. The written files name
 one register clock pin of each clock as the reference pin (chosen at the slow
-corner) and need no helper. They hold no comments, and the reason for each
+corner) and need no such procedure. They hold no comments, and the reason for each
 exception is given in the mode's own file under ``constraints/``.
 
 Liberty views
