@@ -77,8 +77,8 @@ The SDC files are written out by the timer rather than copied, because each
 port budget counts from the mean clock arrival of this layout, which a procedure
 of the sign-off command works out as the SDC is read. The written files name
 one register clock pin of each clock as the reference pin (chosen at the slow
-corner) and need no such procedure. They hold no comments, and the reason for each
-exception is given in the mode's own file under ``constraints/``.
+corner) and need no such procedure. They hold no comments, and the reason for
+each exception is given in the mode's own file under ``constraints/``.
 
 Liberty views
 -------------
