@@ -202,14 +202,14 @@ Port budgets
 ============
 
 The port budgets of Chemung-SPGEMM statement of work, section Targets, are the
-delays outside the block, as ``constraints/spgemm_func.sdc`` sets them. Each counts from the
-mean arrival of its clock at the block's own registers, not from the clock
-pin, so the budgets follow the block's clock tree. The chip's registers that
-meet these ports must be clocked at about that arrival, that is the clock at
-the block's pin plus the block's insertion delay. Timing with the Liberty views
-accounts for this, since their arcs count from the clock pin. Every minimum
-delay is 0, so an input may change as early as the reference clock arrival,
-and the outside needs no hold time at an output.
+delays outside the block, as ``constraints/spgemm_func.sdc`` sets them. Each
+counts from the mean arrival of its clock at the block's own registers, not
+from the clock pin, so the budgets follow the block's clock tree. The chip's
+registers that meet these ports must be clocked at about that arrival, which
+is the clock at the block's pin plus the block's insertion delay. Timing with
+the Liberty views accounts for this, since their arcs count from the clock
+pin. Every minimum delay is 0, so an input may change as early as the
+reference clock arrival, and the outside needs no hold time at an output.
 
 .. list-table::
    :header-rows: 1
@@ -259,10 +259,10 @@ and the outside needs no hold time at an output.
 
 The scan budgets are 40% of the period. scan_en is held at 0 in the
 functional mode and timed only in the shift mode, where every port has 40% of
-the 5 ns period, 2,000 ps. The block was signed off with a BUFx2_ASAP7_75t_L driving each input
-and 4 fF on every port, and every port has a buffer of its own. rst_n and
-presetn have no budget. They are bounded inside to one core period from the
-pin to their synchronizers.
+the 5 ns period, 2,000 ps. The block was signed off with a BUFx2_ASAP7_75t_L
+driving each input and 4 fF on every port, and every port has a buffer of its
+own. rst_n and presetn have no budget. They are bounded inside to one core
+period from the pin to their synchronizers.
 
 
 Fetch unit
