@@ -158,6 +158,9 @@ signoff:
 	echo "signoff steps: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# four jobs keep the whole run inside the machine's memory
+SIGNOFF_JOBS ?= 4
+
 signoff-run: $(BUILD)/signoff/passed
 
 # a release holds the sign-off run to the release bars, with nothing open
@@ -174,7 +177,7 @@ $(BUILD)/signoff/passed: $(STAMPS)/signoff
 	@mkdir -p $(BUILD)/drop-sources
 	python3 scripts/bump_sources.py $(FINAL_DEF) $(BUILD)/drop-sources/sources.toml
 	@cmp -s $(BUILD)/drop-sources/sources.toml $(DROP_SOURCES) || { echo "$(DROP_SOURCES) does not match this layout: run make power-sources"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	touch $@
 
 signoff-ci: $(BUILD)/signoff-ci/passed
