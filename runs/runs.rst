@@ -168,3 +168,33 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - 40,196 (cells 17,896, macros 22,300)
      - r014_signoff_pass.rst
+   * - r015
+     - 7
+     - hold buffers of r012 counted by class and stage
+     - +9.6 at sign-off (r014)
+     - 0
+     - +9.7 at sign-off (r014)
+     - 0 over real capacity
+     - 0
+     - 40,196 (cells 17,896, macros 22,300)
+     - r015_hold_buffers.rst
+   * - r016
+     - 7
+     - hand-off views of r012 read back
+     - +9.6 at sign-off (r014)
+     - 0
+     - +9.7 at sign-off (r014)
+     - 0 over real capacity
+     - 0
+     - 40,196 (cells 17,896, macros 22,300)
+     - r016_handoff_readback.rst
+   * - r017
+     - 7
+     - pass-through pins by index, tree leaves of 20, routed
+     - +5.7 at sign-off, all modes and corners
+     - 0
+     - +8.3 at sign-off
+     - 0 over real capacity
+     - 0
+     - 40,380 (cells 18,080, macros 22,300)
+     - r017_pass_through_pin_order.rst
