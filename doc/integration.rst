@@ -329,9 +329,9 @@ Pass-through pins
 
 Every thru_in pin and its thru_out twin sit at exactly the same offset from the
 die's lower-left corner, on the same layer and with the same width. They are
-placed in bit order up the west and east edges, thru_in_valid and
-thru_out_valid lowest and then data bit 0 upward, on every other track of M4 and
-M6. They are spread evenly over the band of the lower two bank rows, about 56.4
+placed in bit order up the west and east edges, data bit 0 lowest, on every
+other track of M4 and M6. The valid pins sit between data bits 255 and 256,
+next to the clock gate of the first pipeline stage, which the valid enables. They are spread evenly over the band of the lower two bank rows, about 56.4
 to 150.3 um above the die's lower edge. Engines placed side by side therefore
 abut with straight wires, each engine's east pins facing the next engine's west
 pins. The flow places these pins by index (``flow/pins.tcl``), and the
@@ -543,22 +543,46 @@ as ordinary cells. Most of them lie on short flop-to-flop paths, the scan paths
 among them (Chemung-SPGEMM specification, section Cell, area and power budget).
 A chip that retimes the block flat should expect them and keep them.
 
-.. hold count: to be filled from run r015
-
-.. list-table:: Hold buffers by class of path
+.. list-table:: Hold buffers by class of path and inserting stage (``make hold-count``, run r017)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 28 18 18 18 18
 
    * - Class
-     - Count
+     - Clock tree stage
+     - After global routing
+     - Eco stage
+     - Total
    * - Scan hop
-     - see runs/r015
+     - 12,037
+     - 623
+     - 5,617
+     - 18,277
    * - Functional
-     - see runs/r015
+     - 948
+     - 422
+     - 564
+     - 1,934
    * - From macro
-     - see runs/r015
+     - 115
+     - 1,775
+     - 0
+     - 1,890
    * - Port
-     - see runs/r015
+     - 2,489
+     - 56
+     - 14
+     - 2,559
+   * - Total
+     - 15,589
+     - 2,876
+     - 6,195
+     - 24,660
+
+The 24,660 hold buffers are 20.4% of the 120,822 routed standard cells and
+1,955 um2 of cell area. Every padded scan hop joins two registers on different
+clock nets, and no hop inside one clock net needed padding. Run r015 gives the
+cause of each class and proposes stitching the chains again by clock net after
+the tree, which would remove most of the scan padding.
 
 
 Estimates
@@ -612,4 +636,3 @@ only in part:
 * No check of the project covers electromigration, dynamic drop or crosstalk
   noise.
 * No test patterns were generated. Only the chains' shift was simulated.
-* The count of hold buffers by class waits for run r015.
