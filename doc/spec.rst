@@ -918,9 +918,17 @@ for each leaf.
    * - Standard-cell power at full load, TT
      - 27.9 mW
 
-Hold at FF with 5% derates took about 22,600 hold buffers, most of them on
-short flop-to-flop paths, the scan paths among them, which is most of the growth
-from placement to routing (run r010).
+The routed design holds 24,660 hold buffers, 20.4% of its standard cells and
+1,955 um\ :sup:`2` of cell area, which is most of the growth from placement to
+routing (``make hold-count``, run r017). The clock tree stage inserted 15,589,
+the repair after global routing 2,876 and the eco stage 6,195. 18,277 of them
+pad scan hops between registers on two different clock nets, and no hop inside
+one clock net needed padding. 2,559 pad port paths, mostly the pass-through, B
+fill and A inputs, whose minimum input delay is 0. 1,890 pad paths from macro
+outputs, where the register files' read data miss hold at SS because their
+views are typical only, and 1,934 pad other register-to-register paths. Run
+r015 counts the layout of r014 the same way (21,760) and proposes stitching the
+chains again by clock net after the tree.
 
 At full load and TT the standard cells draw 27.9 mW (run r013), against the
 plan's estimate of about 55 mW of dynamic power and under 1 mW of leakage. The
