@@ -3,7 +3,8 @@ Chemung-SPGEMM design review
 ============================
 
 The table keeps the findings of the Chemung-SPGEMM design review (R1 to R12) and
-of the second review of the plan (S1 to S4). Each row gives the failing case, its
+of the second review of the plan (S1 to S4), and the findings of the review of
+the first signed-off layout (C1 to C3). Each row gives the failing case, its
 severity, the fix now in the design or the reason for none, and the test or run
 that covers it. Tests are runs of the top-level testbench, named by their
 ``test`` argument, and runs of the flow are named by their records. A finding
@@ -202,4 +203,32 @@ stays open until its test or run exists and passes, and is then closed.
      - The leaf drops a B element with the reserved index without an error and
        still ends the row with one end token.
      - test=special
+     - Closed
+   * - C1
+     - The integration notes say that bit i of the pass-through leaves on the
+       east edge at the height and layer of bit i on the west edge, but the pin
+       placer chose each edge's order alone. In the layout of r014 only 2 of the
+       513 pairs matched, so engines side by side could not join by straight
+       wires.
+     - High
+     - Each thru_in pin and its thru_out twin are placed by index on the same
+       track and layer, in bit order up the band of the lower two bank rows.
+     - The floorplan check compares every pair in CI (seen to fail on one moved
+       pin); runs r017 and r018
+     - Closed
+   * - C2
+     - About a fifth of the routed cells are hold buffers, and no record said
+       which paths they pad or which stage inserted them.
+     - Medium
+     - ``make hold-count`` counts them by class and stage. Three quarters pad
+       scan hops between clock nets. Stitching the chains by clock net after the
+       tree is proposed for a later release, and the padding stays.
+     - Runs r015 and r017, and ``make hold-count`` under ``make signoff``
+     - Closed
+   * - C3
+     - The outline was fixed at RTL freeze but held only by the flow's
+       settings, not by the limits that sign-off reads.
+     - Low
+     - The limits hold the die area as a goal of 61,800 to 61,900 um\ :sup:`2`.
+     - Sign-off's goals check, run r018
      - Closed
