@@ -198,3 +198,13 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - 40,380 (cells 18,080, macros 22,300)
      - r017_pass_through_pin_order.rst
+   * - r018
+     - 7
+     - release 1.0, clean checkout, make release, SIGNOFF PASS
+     - +5.7 at sign-off, all modes and corners
+     - 0
+     - +8.3 at sign-off
+     - 0 over real capacity
+     - 0
+     - 40,380 (cells 18,080, macros 22,300)
+     - r018_release_1_0.rst
