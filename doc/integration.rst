@@ -6,7 +6,7 @@ Chemung-SPGEMM is delivered as one flat ASAP7 hard macro, one for each of the
 accelerator's engines. It takes A rows from an A source, fetches B rows from a
 fetch unit, sends C rows to a C sink, is configured over APB4 and carries the
 west neighbour's result bus through to the east. The die is 303.426 x
-203.850 um, and the block is signed off at 1.2 GHz (run r014). The ports,
+203.850 um, and the block is signed off at 1.2 GHz (run r018). The ports,
 protocols and registers are specified in Chemung-SPGEMM interface, and the
 design and its budgets in Chemung-SPGEMM specification.
 
@@ -102,9 +102,9 @@ places the block and routes registers to block pins on both pin layers of every
 edge, and holds every line of the pin order to the LEF. It then reads each
 Liberty view into the timer in a top carrying the block's ports and compares
 setup, hold and clock to output with the block's own extracted timing at the
-same corner, failing beyond 5 ps. Run r016 gives the results.
+same corner, failing beyond 5 ps. Runs r016 and r018 give the results.
 
-.. list-table:: Read-back of the signed-off layout (run r016)
+.. list-table:: Read-back of the signed-off layout (run r018)
    :header-rows: 1
    :widths: 50 50
 
@@ -137,7 +137,8 @@ Both clocks enter on the south edge and are active on the rising edge.
      - 833 ps (1.2 GHz), 5 ns in shift
      - Every unit except the APB state machine
    * - pclk
-     - M5, among the APB pins (offset in the pin order)
+     - M5, among the APB pins on the south edge (220.572 um from the
+       lower-left corner)
      - 10 ns (100 MHz), 5 ns in shift
      - The APB state machine
 
@@ -150,8 +151,8 @@ synchronously. The block was timed with 25 ps of setup and 8 ps of hold
 uncertainty on both clocks.
 
 The register tree of clk is built with a skew bound of 25 ps. The memory
-macros are clocked early on branches of their own, at least 63.0 ps ahead of
-their registers at FF (run r012), as Chemung-SPGEMM specification describes in
+macros are clocked early on branches of their own, at least 61.1 ps ahead of
+their registers at FF (run r018), as Chemung-SPGEMM specification describes in
 section Timing budget. The run records give no insertion delay for the
 signed-off layout, and the Liberty views carry it in their arcs from each clock
 pin.
@@ -331,8 +332,10 @@ Every thru_in pin and its thru_out twin sit at exactly the same offset from the
 die's lower-left corner, on the same layer and with the same width. They are
 placed in bit order up the west and east edges, data bit 0 lowest, on every
 other track of M4 and M6. The valid pins sit between data bits 255 and 256,
-next to the clock gate of the first pipeline stage, which the valid enables. They are spread evenly over the band of the lower two bank rows, about 56.4
-to 150.3 um above the die's lower edge. Engines placed side by side therefore
+next to the clock gate of the first pipeline stage, which the valid enables.
+The pins are spread evenly over the band of the lower two bank rows, from
+56.460 um (data bit 0) to 150.060 um (data bit 511) above the die's lower edge,
+with the valid pins at 103.212 um. Engines placed side by side therefore
 abut with straight wires, each engine's east pins facing the next engine's west
 pins. The flow places these pins by index (``flow/pins.tcl``), and the
 floorplan check fails on any pair that differs.
@@ -430,8 +433,6 @@ and writes them from the routed layout into ``signoff/spgemm_sources.toml``
 under it or a point lies off its rail's M9 wire, and ``make signoff`` stops if
 the committed points differ from the layout's.
 
-.. figures: r014
-
 .. list-table:: Static drop at full load, TT
    :header-rows: 1
    :widths: 40 20 20 20
@@ -441,13 +442,13 @@ the committed points differ from the layout's.
      - VSS
      - Run
    * - Worst drop, at the A queue
-     - 1.38% (9.69 mV)
+     - 1.38% (9.68 mV)
      - 1.59% (11.1 mV)
-     - r014
+     - r018
    * - Power drawn, each SRAM at 1.5 mW on top of its Liberty power
      - 116.0 mW
      -
-     - r014
+     - r018
 
 The bump array is an assumption. When the chip's bump map is known, the pitch,
 offset and pad size in ``scripts/bump_sources.py`` must be set to it, the
@@ -465,7 +466,7 @@ from that activity with parasitics that it extracts itself. The loads are
 defined in Chemung-SPGEMM specification, section Workloads. The hand-off
 carries the three reports.
 
-.. list-table:: Power at TT (run r013)
+.. list-table:: Power at TT (run r018)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -474,22 +475,22 @@ carries the three reports.
      - Macros, Liberty (mW)
      - Total (mW)
    * - Full
-     - 27.949
+     - 27.869
      - 60.243
-     - 88.192
+     - 88.112
    * - Partial (two leaves)
-     - 11.617
+     - 11.604
      - 60.203
-     - 71.820
+     - 71.807
    * - Idle
-     - 2.489
+     - 2.542
      - 60.190
-     - 62.679
+     - 62.732
 
-Standard-cell power at idle is 8.9% of full load and with two leaves 41.6%. The
+Standard-cell power at idle is 9.1% of full load and with two leaves 41.6%. The
 macro figures come from typical-only abstract views and are estimates. The drop
 check adds 1.5 mW for each of the 16 memory macros, which gives 116.0 mW at full
-load (run r014).
+load (run r018).
 
 
 Scan
@@ -499,7 +500,7 @@ The block has sixteen scan chains stitched after placement, and every flop is
 a scan flop. There is no test-mode pin. scan_en high selects the scan input of
 every flop and opens every clock gate, so every flop shifts on its own clock.
 
-.. list-table:: Chains of the signed-off layout (run r012, make scan-check)
+.. list-table:: Chains of the signed-off layout (run r018, make scan-sim)
    :header-rows: 1
    :widths: 16 14 40 30
 
@@ -510,7 +511,7 @@ every flop and opens every clock gate, so every flop shifts on its own clock.
    * - 0 to 14
      - clk
      - scan_in[n] to scan_out[n]
-     - 1,841 (1,842 on chains 6 and 12)
+     - 1,841 (1,842 on chains 12 and 14)
    * - 15
      - pclk
      - scan_in[15] to scan_out[15]
@@ -614,13 +615,13 @@ only and no layout. Every figure that rests on them is an estimate.
 Not checked
 ===========
 
-The block signs off whole (run r014). These were not checked, or were checked
+The block signs off whole under the release bars (run r018). These were not checked, or were checked
 only in part:
 
 * Sign-off's antenna check gave not applicable, so the routed wires were not
   checked for antennas.
-* The GDS has 93,994 DRC markers in 16 rules that stock blocks break too
-  (run r012).
+* The GDS has 97,073 DRC markers in 16 rules that stock blocks break too,
+  and sign-off's deck ran on 131 of the die's 651 windows (run r018).
 * The memory macros have typical views only and no layout.
 * The bump array is assumed, not taken from the chip's bump map.
 * The Liberty views were compared with the block for one bit of each

@@ -899,20 +899,20 @@ for each leaf.
    * - Total negative slack
      - 0 ps
 
-.. list-table:: Routed design at seven leaves (runs r012 to r014)
+.. list-table:: Routed design at seven leaves (run r018)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Result
    * - Cells after the clock tree and repair, without taps and fill
-     - 117,874 (93,906 after placement)
+     - 120,822 (93,956 after placement)
    * - Cell area, macros, utilization with taps
-     - 17,896 and 22,300 um\ :sup:`2`, 67.7%
+     - 18,080 and 22,300 um\ :sup:`2`, 67.7%
    * - Worst setup and hold slack, extracted, both modes at SS, TT and FF
-     - +9.6 ps and +9.7 ps
+     - +5.7 ps and +8.3 ps
    * - SLVT share of cells
-     - 6.3%
+     - 5.3%
    * - Static drop, VDD and VSS
      - 1.38% and 1.59%
    * - Standard-cell power at full load, TT
@@ -930,10 +930,10 @@ views are typical only, and 1,934 pad other register-to-register paths. Run
 r015 counts the layout of r014 the same way (21,760) and proposes stitching the
 chains again by clock net after the tree.
 
-At full load and TT the standard cells draw 27.9 mW (run r013), against the
+At full load and TT the standard cells draw 27.9 mW (run r018), against the
 plan's estimate of about 55 mW of dynamic power and under 1 mW of leakage. The
 macros' typical-only views give about 60 mW, and sign-off adds 1.5 mW for each
-of the 16 memory macros, 116 mW in all (run r014). The static IR drop limit of 2.5% is 17.5 mV per rail,
+of the 16 memory macros, 116 mW in all (run r018). The static IR drop limit of 2.5% is 17.5 mV per rail,
 and the grid that meets it is described under Power grid. Standard-cell power at
 idle may be at most 15% of full load, which is close to the ungated clock trunk
 plus leakage, so gates sit high in the tree and the trunk is watched from the
