@@ -46,6 +46,10 @@ PNR_TOOL := laypnr
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 PNR_VERSION = $(shell $(PNR_TOOL) --version)
 export OPENROAD_EXE := $(shell command -v $(PNR_TOOL))
+# Hold repair options of this layout tool beyond OpenROAD's, read by
+# flow/settings.tcl: pad only the ends that miss the hold margin, and keep no
+# slack in hand at ends that meet it.
+export PNR_HOLD_REPAIR_OPTIONS := -hold_missed_only
 
 # simulation
 SIM_TOOL := poppy
