@@ -43,7 +43,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 # sign-off's checks of the routed layout that continuous integration runs
 ROUTE_SIGNOFF_CHECKS ?= macros,grid,slack
 TEST_STEPS ?= model signoff-ci xcheck thru-latency synth equiv $(PLACE_TARGET) early check-floorplan \
-  $(ROUTE_TARGET) signoff-route equiv-route check-layout scan-check scan-sim
+  $(ROUTE_TARGET) signoff-route equiv-route check-layout scan-check check-chains scan-sim chain-faults
 
 .PHONY: all synth equiv equiv-route sim early early-synth check-floorplan signoff signoff-run signoff-ci signoff-route model test tools-check clean FORCE
 .DELETE_ON_ERROR:
@@ -147,7 +147,7 @@ $(BUILD)/check-floorplan/passed: $(STAMPS)/check-floorplan
 
 # sign-off of the whole level, then the project's own checks of the targets
 # that sign-off does not measure
-OWN_CHECKS ?= xcheck xcheck-synth thru-latency check-layout scan-check scan-sim equiv-route power handoff handoff-readback hold-count
+OWN_CHECKS ?= xcheck xcheck-synth thru-latency check-layout scan-check check-chains scan-sim chain-faults equiv-route power handoff handoff-readback hold-count
 
 signoff:
 	@passed=0; failed=0; \
@@ -285,7 +285,11 @@ $(BUILD)/xcheck-synth/passed: $(STAMPS)/xcheck-synth
 
 # scan shift simulation of the routed netlist
 SCAN_SIM_NETLIST ?= $(ROUTED_NETLIST)
+# the netlist whose chains the bench expects, the simulated one unless a
+# broken copy is simulated against the chains of the whole one
+SCAN_CHAINS_NETLIST ?= $(SCAN_SIM_NETLIST)
 SCAN_SIM_DIR ?= $(BUILD)/scan-sim
+SCAN_SIM_STAMP ?= $(STAMPS)/scan-sim
 SCAN_SIM_TIMEOUT_S ?= 1800
 SCAN_BENCH := tb/spgemm_scan_tb.sv
 SCAN_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
@@ -294,14 +298,14 @@ SCAN_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT
 
 scan-sim: $(SCAN_SIM_DIR)/passed
 
-$(STAMPS)/scan-sim: $(SCAN_SIM_NETLIST) FORCE
-	$(call content_stamp,$(SCAN_SIM_NETLIST) $(SIM_MODELS) $(SCAN_CELL_MODELS) $(SCAN_BENCH) scripts/scan_chains.tcl scripts/cell_models.tcl,$(SIM_VERSION) $(SCAN_SIM_RUN))
+$(SCAN_SIM_STAMP): $(SCAN_SIM_NETLIST) $(SCAN_CHAINS_NETLIST) FORCE
+	$(call content_stamp,$(SCAN_SIM_NETLIST) $(SCAN_CHAINS_NETLIST) $(SIM_MODELS) $(SCAN_CELL_MODELS) $(SCAN_BENCH) scripts/scan_chains.tcl scripts/cell_models.tcl,$(SIM_VERSION) $(SCAN_SIM_RUN))
 
 # The simulator's exit, a time-out and the last line of the log all count.
-$(SCAN_SIM_DIR)/passed: $(STAMPS)/scan-sim
+$(SCAN_SIM_DIR)/passed: $(SCAN_SIM_STAMP)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	tclsh scripts/scan_chains.tcl $(SCAN_SIM_NETLIST) $(@D)/chains.txt > $(@D)/chains.log
+	tclsh scripts/scan_chains.tcl $(SCAN_CHAINS_NETLIST) $(@D)/chains.txt > $(@D)/chains.log
 	tclsh scripts/cell_models.tcl $(@D)/cells.v "$(SIM_MODELS)" $(SCAN_CELL_MODELS)
 	@status=0; \
 	timeout $(SCAN_SIM_TIMEOUT_S) $(SCAN_SIM_RUN) +chains=$(@D)/chains.txt $(@D)/cells.v $(SIM_MODELS) $(SCAN_SIM_NETLIST) $(SCAN_BENCH) > $(@D)/scan_sim.log 2>&1 || status=$$?; \

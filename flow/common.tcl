@@ -55,6 +55,14 @@ proc earliest_driver_arrival {macro_name} {
   return $earliest
 }
 
+# global routing with the layer adjustments of the settings
+proc route_globally {args} {
+  foreach {layers adjustment} $::global_route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route {*}$args
+}
+
 proc save_stage {stage} {
   write_db [file join $::env(RESULTS_DIR) $stage.odb]
 }

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage_corners scan_stitch
+load_stage_corners place
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -8,6 +9,18 @@ set dbu [$block getDbUnitsPerMicron]
 # The platform's clock wire estimate is far above what the tree is routed
 # on, so the tree is sized with M5's values.
 set_wire_rc -clock -layer M5
+
+# wires for the repairs of this stage
+proc repair_parasitics {} {
+  if {$::cts_repair_parasitics eq "global_routing"} {
+    route_globally
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+set cts_repair_kinds [expr {$cts_repair_hold ? [list -setup -hold -hold_margin $cts_hold_margin {*}$hold_repair_options] : [list -setup]}]
 
 # The tree builder would put the banks and register files on a tree of
 # their own, clocked well before their registers. They come off the clock
@@ -29,6 +42,13 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -max_skew $cts_max_skew -sink_clustering_size $cts_leaf_registers
 set_propagated_clock [all_clocks]
+
+# The chains are stitched on the tree's leaf nets, then the long hops and the
+# port buffers get buffers and legal places.
+estimate_parasitics -placement
+stitch_chains
+estimate_parasitics -placement
+repair_design
 estimate_parasitics -placement
 
 # ungated nets of the clk tree with the slow arrival at their drivers
@@ -216,13 +236,13 @@ foreach chain [dict values $branches] {
 # Port budgets follow the tree, so the constraints are read again with it.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+repair_parasitics
 report_clock_skew
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing -setup -hold -hold_margin $cts_hold_margin
+repair_timing {*}$cts_repair_kinds
 detailed_placement
 
 # The repair moves register clocks a little, so a macro whose lead fell
@@ -243,18 +263,25 @@ dict for {macro pins} $macro_clocks {
 }
 if {$moved > 0} {
   detailed_placement
-  estimate_parasitics -placement
-  repair_timing -setup -hold -hold_margin $cts_hold_margin
+  repair_parasitics
+  repair_timing {*}$cts_repair_kinds
   detailed_placement
 }
 
 # Shift paths run from QN to SI, which the functional constraints hold
 # still. Hold is repaired on them with scan_en free and then held again.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $cts_hold_margin
-read_sdc $::env(SDC_FILE)
-detailed_placement
+if {$cts_repair_hold} {
+  unset_case_analysis [get_ports scan_en]
+  repair_parasitics
+  repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_options
+  read_sdc $::env(SDC_FILE)
+  detailed_placement
+}
+
+# hops padded with several buffers take a lockup latch in their place
+if {[scan_lockup_hops] > 0} {
+  detailed_placement
+}
 check_placement
 
 # macro clocks against their registers

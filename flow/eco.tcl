@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 # repairs on the extracted wires
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
 # Shift paths run from QN to SI, which the functional constraints hold
 # still. Hold is repaired on them with scan_en free and then held again.
@@ -34,7 +34,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # constant in the functional constraints.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 read_sdc $::env(SDC_FILE)
 detailed_placement
 

@@ -1,5 +1,5 @@
 # scan stitching, clock tree, routing and the final views, after placement
-ROUTE_STAGES := scan_stitch cts route eco final
+ROUTE_STAGES := cts route eco final
 ROUTED_DEF := $(PNR_DIR)/routed.def
 FINAL_DEF := $(PNR_DIR)/final.def
 ROUTED_NETLIST := $(PNR_DIR)/final.v
@@ -12,7 +12,7 @@ GDS_RUN = GDS_DEF=$(FINAL_DEF) GDS_FILE=$(FINAL_GDS) GDS_CELLS="$(GDS_CELLS)" $(
 LAYOUT_CHECK_DEF ?= $(FINAL_DEF)
 LAYOUT_CHECK_RUN = CHECK_DEF=$(LAYOUT_CHECK_DEF) $(PNR_RUN) scripts/check_layout.tcl
 
-.PHONY: cts route gds scan-check check-layout
+.PHONY: cts route gds scan-check check-layout check-chains chain-faults
 
 cts: $(PNR_DIR)/cts.odb
 route: $(FINAL_DEF)
@@ -21,10 +21,9 @@ scan-check: $(BUILD)/scan-check/passed
 check-layout: $(BUILD)/check-layout/passed
 
 $(STAMPS)/route: $(PNR_DIR)/place.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/place.odb $(SDC_FUNC) $(SDC_SHARED) flow/settings.tcl flow/common.tcl $(foreach stage,$(ROUTE_STAGES),flow/$(stage).tcl),$(PNR_VERSION) $(PNR_RUN) $(LIB_FILES_SS) $(LIB_FILES_FF))
+	$(call content_stamp,$(PNR_DIR)/place.odb $(SDC_FUNC) $(SDC_SHARED) flow/settings.tcl flow/common.tcl flow/scan_stitch.tcl $(foreach stage,$(ROUTE_STAGES),flow/$(stage).tcl),$(PNR_VERSION) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LIB_FILES_SS) $(LIB_FILES_FF))
 
-$(PNR_DIR)/scan_stitch.odb: $(STAMPS)/route
-$(PNR_DIR)/cts.odb: $(PNR_DIR)/scan_stitch.odb
+$(PNR_DIR)/cts.odb: $(STAMPS)/route
 $(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/route.odb
 
@@ -47,6 +46,50 @@ $(BUILD)/scan-check/passed: $(STAMPS)/scan-check
 	@mkdir -p $(@D)
 	$(SCAN_CHECK_RUN) > $(@D)/scan_shift.log 2>&1 || { grep -h '^FAIL\|^scan shift' $(@D)/scan_shift.log; exit 1; }
 	@grep -h '^FAIL\|^scan shift' $(@D)/scan_shift.log
+	@touch $@
+
+# the floorplan check again on the routed layout, its chain items included
+CHAIN_CHECK_RUN = CHECK_DEF=$(FINAL_DEF) CHECK_CHAINS=1 $(PNR_RUN) scripts/check_floorplan.tcl
+
+check-chains: $(BUILD)/check-chains/passed
+
+$(STAMPS)/check-chains: $(FINAL_DEF) FORCE
+	$(call content_stamp,$(FINAL_DEF) scripts/check_floorplan.tcl flow/settings.tcl flow/common.tcl,$(CHAIN_CHECK_RUN))
+
+$(BUILD)/check-chains/passed: $(STAMPS)/check-chains
+	@mkdir -p $(@D)
+	$(CHAIN_CHECK_RUN) > $(@D)/check_floorplan.log 2>&1 || { grep -h '^FAIL\|^check_floorplan' $(@D)/check_floorplan.log || tail -20 $(@D)/check_floorplan.log; exit 1; }
+	@grep -h '^SKIP\|^FAIL\|^PASS scan\|^PASS chains\|^check_floorplan' $(@D)/check_floorplan.log
+	@grep -q '^PASS chains' $(@D)/check_floorplan.log || { echo "the chain items did not run"; exit 1; }
+	@touch $@
+
+# A broken copy of the routed layout (one SI pin of chain 3 cut) that the
+# scan chain check, the floorplan check's chain items and the scan shift
+# simulation must each fail on. The simulation runs the broken netlist
+# against the chains of the whole one.
+CHAIN_FAULT_DIR := $(BUILD)/chain-faults
+
+chain-faults: $(CHAIN_FAULT_DIR)/passed
+
+$(STAMPS)/chain-faults: $(FINAL_DEF) $(ROUTED_NETLIST) FORCE
+	$(call content_stamp,$(FINAL_DEF) $(ROUTED_NETLIST) scripts/break_chain.tcl scripts/scan_shift.tcl scripts/check_floorplan.tcl scripts/scan_chains.tcl scripts/cell_models.tcl $(SCAN_BENCH) $(SIM_MODELS),$(PNR_VERSION) $(PNR_RUN) $(SIM_VERSION) $(SCAN_SIM_RUN))
+
+$(CHAIN_FAULT_DIR)/passed: $(STAMPS)/chain-faults
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	CHECK_DEF=$(FINAL_DEF) BROKEN_DEF=$(@D)/broken.def BROKEN_NETLIST=$(@D)/broken.v $(PNR_RUN) scripts/break_chain.tcl > $(@D)/break.log 2>&1 || { tail -20 $(@D)/break.log; exit 1; }
+	@grep -h '^break chain:' $(@D)/break.log
+	@if CHECK_DEF=$(@D)/broken.def $(PNR_RUN) scripts/scan_shift.tcl > $(@D)/scan_shift.log 2>&1; then \
+	  echo "chain faults: the scan chain check passes the broken chain"; exit 1; fi
+	@grep -h '^FAIL chain_3 ' $(@D)/scan_shift.log || { echo "chain faults: the scan chain check failed, but not on chain 3"; tail -5 $(@D)/scan_shift.log; exit 1; }
+	@if CHECK_DEF=$(@D)/broken.def CHECK_CHAINS=1 $(PNR_RUN) scripts/check_floorplan.tcl > $(@D)/check_floorplan.log 2>&1; then \
+	  echo "chain faults: the floorplan check passes the broken chain"; exit 1; fi
+	@grep -h '^FAIL chains .*chain 3 ' $(@D)/check_floorplan.log || { echo "chain faults: the floorplan check failed, but not on chain 3"; tail -5 $(@D)/check_floorplan.log; exit 1; }
+	@if $(MAKE) --no-print-directory scan-sim SCAN_SIM_NETLIST=$(@D)/broken.v SCAN_CHAINS_NETLIST=$(ROUTED_NETLIST) \
+	  SCAN_SIM_DIR=$(@D)/scan-sim SCAN_SIM_STAMP=$(@D)/scan-sim.stamp > $(@D)/scan_sim.out 2>&1; then \
+	  echo "chain faults: the scan shift simulation passes the broken chain"; exit 1; fi
+	@grep -h '^chain 3:' $(@D)/scan-sim/scan_sim.log | grep -v 'passed' || { echo "chain faults: the simulation did not fail on chain 3"; tail -5 $(@D)/scan_sim.out; exit 1; }
+	@echo "chain faults: the scan chain check, the floorplan check and the scan shift simulation each fail on the broken chain"
 	@touch $@
 
 # targets on the final layout that sign-off does not hold as limits

@@ -87,6 +87,7 @@ set file_m7_pitch 2.4
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+set global_route_adjustments {M2-M3 0.5 M4-M7 0.3}
 
 # placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
@@ -110,6 +111,21 @@ set region_rules {
   south   {^(?:nodes|c_fifo|regs|apb|resets)}
 }
 
+# scan chains, stitched after the clock tree (flow/scan_stitch.tcl)
+set scan_chains 16
+set scan_apb_chain 15
+set scan_port_buffer BUFx2_ASAP7_75t_L
+# rows of the snake through a band, in which the runs of one clock net are
+# taken in alternate directions
+set scan_row_pitch 4.32
+# runs of consecutive clock nets along the snake that are taken from the
+# latest clock to the earliest
+set scan_window_runs 8
+# a hop between two clock nets that hold repair pads with this many buffers
+# or more gets a lockup latch instead (0: never)
+set scan_lockup_buffers 2
+set scan_lockup_master DLLx1_ASAP7_75t_R
+
 # clock tree
 # Left to itself the tree builder may join up to 48 registers under one leaf
 # buffer. Neighbouring registers on a scan chain then sit under leaves up to
@@ -120,10 +136,22 @@ set cts_leaf_registers 20
 
 # repair after the clock tree and on the routes
 set cts_hold_margin 3
+# Hold repair at the clock tree stage (1), or first on the global routes (0).
+# Left to the global routes, hold repair found no room in the rows for its
+# buffers and left 876 ends short by up to 31 ps (run r020).
+set cts_repair_hold 1
+# The wires that the clock tree stage repairs on: placement estimates, or a
+# global route of the whole design (global_routing). On a global route the
+# repair found no room either and left hold short by 21 ps (run r020).
+set cts_repair_parasitics placement
 set slew_margin 10
 set cap_margin 10
 set route_setup_margin 5
 set route_hold_margin 3
 set eco_hold_margin 5
+# Options of every hold repair beyond OpenROAD's own, which the make include
+# of the tools gives for the layout tool in use (none for another). They keep
+# the margins above and pad only the ends that miss them.
+set hold_repair_options [expr {[info exists ::env(PNR_HOLD_REPAIR_OPTIONS)] ? $::env(PNR_HOLD_REPAIR_OPTIONS) : {}}]
 # the macros' 50 ps hold, met by an early clock alone
 set macro_lead_floor 50.0

@@ -366,17 +366,38 @@ proc scan_enable_parity {iterm} {
   return -1
 }
 
+# A latch that is open while its clock is low and whose output feeds scan
+# inputs alone is a lockup latch of a chain, and no plain register.
+proc is_lockup {inst} {
+  if {![regexp {^DLL} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set plain {}
 set flops {}
+set lockups 0
 foreach inst $cells {
   set cell [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL|SDFL)} $cell]} {
+  if {[is_lockup $inst]} {
+    incr lockups
+  } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $cell]} {
     lappend plain "[$inst getName] ($cell)"
   } elseif {[string match SDFH* $cell]} {
     lappend flops $inst
   }
 }
-verdict scan [expr {[llength $plain] == 0}] "[llength $flops] scan flops, [llength $plain] plain [lrange $plain 0 2]"
+verdict scan [expr {[llength $plain] == 0}] "[llength $flops] scan flops, $lockups lockup latches, [llength $plain] plain [lrange $plain 0 2]"
 set wrong_enable 0
 foreach flop $flops {
   if {[scan_enable_parity [$flop findITerm SE]] != 0} {
@@ -396,6 +417,12 @@ proc next_loads {net} {
     set cell [[[$iterm getInst] getMaster] getName]
     if {[regexp {BUF|^HB|INV} $cell]} {
       set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend loads {*}[next_loads [$output getNet]]
+      }
+    } elseif {[regexp {^DLL} $cell] && [[$iterm getMTerm] getName] eq "D"} {
+      # a lockup latch on a hop between two clock nets
+      set output [[$iterm getInst] findITerm Q]
       if {[$output getNet] ne "NULL"} {
         lappend loads {*}[next_loads [$output getNet]]
       }

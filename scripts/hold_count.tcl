@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set ::clock_tree_built 1
 set database_dir $::env(RESULTS_DIR)
 set report_file $::env(HOLD_REPORT)
-set stages {scan_stitch cts route eco}
+set stages {place cts route eco}
 set repair_stages {cts route eco}
 set classes {scan functional macro port}
 
@@ -22,6 +22,7 @@ set other_buffers {
   setup {^rebuffer[0-9]+$}
   slew {^load_slew[0-9]+$}
   clock {^clkbuf_|_clock_buffer_[0-9]+$}
+  scan_port {^scan_(in|out)_buffer_[0-9]+$}
 }
 proc stage_cells {} {
   set found [dict create]
@@ -311,7 +312,7 @@ if {$counted != $total || [tcl::mathop::+ {*}[dict values $masters]] != $total} 
 # Scan hops run from a register output to the next register's scan input
 # through buffers and inverters alone. A hop whose registers hang on one
 # clock net sees the least skew.
-set hop_groups {shared split}
+set hop_groups {shared split lockup}
 foreach group $hop_groups {
   dict set hop_count $group 0
   dict set hop_padded $group 0
@@ -330,7 +331,13 @@ foreach inst [dict keys $registers] {
   dict set scan_clocks [[$inst findITerm CLK] getNet] 1
   lassign $driver kind object passed
   set launch_clock [[[$object getInst] findITerm CLK] getNet]
-  set group [expr {$launch_clock eq [[$inst findITerm CLK] getNet] ? "shared" : "split"}]
+  # a lockup latch launches on its flop's net at the falling edge, so its
+  # hops form a group of their own
+  if {[regexp {^DLL} [[[$object getInst] getMaster] getName]]} {
+    set group lockup
+  } else {
+    set group [expr {$launch_clock eq [[$inst findITerm CLK] getNet] ? "shared" : "split"}]
+  }
   dict incr hop_count $group
   set buffers 0
   foreach repeater $passed {
@@ -414,7 +421,7 @@ lappend lines [format "share: %d of %d standard cells (%.1f%%), %.1f of %.1f um2
 lappend lines ""
 lappend lines "Scan hops by the clock nets of their two registers ([dict size $scan_clocks] clock nets reach scan registers)" ""
 lappend lines [format "%-20s %8s %8s %14s" "clock pins" hops padded "hold buffers"]
-foreach group $hop_groups label {"on one net" "on two nets"} {
+foreach group $hop_groups label {"on one net" "on two nets" "through a latch"} {
   lappend lines [format "%-20s %8d %8d %14d" $label [dict get $hop_count $group] [dict get $hop_padded $group] \
                    [dict size [dict get $hop_buffers $group]]]
 }

@@ -56,6 +56,9 @@ proc reach {net inverters} {
     } elseif {$pin eq "A" && [is_repeater $name] && [info exists ::nets($name,Y)]} {
       set flip [string match *INV* $::masters($name)]
       lappend found {*}[reach $::nets($name,Y) [expr {$inverters + $flip}]]
+    } elseif {$pin eq "D" && [regexp {^DLL} $::masters($name)] && [info exists ::nets($name,Q)]} {
+      # a lockup latch passes the shifted bit on, not inverted, within the cycle
+      lappend found {*}[reach $::nets($name,Q) $inverters]
     }
   }
   return $found

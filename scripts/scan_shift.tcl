@@ -42,12 +42,18 @@ proc reach {net inverted} {
           lappend found {*}[reach [$output getNet] [expr {$inverted ^ $flip}]]
         }
       }
+    } elseif {[regexp {^DLL} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"
+              && [[$inst findITerm Q] getNet] ne "NULL"} {
+      # a lockup latch passes the bit on, not inverted
+      lappend ::lockups_met $inst
+      lappend found {*}[reach [[$inst findITerm Q] getNet] $inverted]
     } else {
       lappend found [list $iterm $inverted]
     }
   }
   return $found
 }
+set lockups_met {}
 
 # clock port behind a clock pin, through gates and buffers
 proc clock_port {net} {
@@ -98,6 +104,9 @@ verdict enable [expr {$enabled == $enables && [llength $wrong] == 0}] \
 # Every flop inverts, so the data at scan_out is the data shifted in N cycles
 # earlier, inverted when N plus the inverters on the way is odd.
 set lengths {}
+set lockups 0
+set wrong_lockups 0
+set first_wrong_lockup {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set clock [expr {$chain == $apb_chain ? "pclk" : "clk"}]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -107,7 +116,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set problem {}
   while {$problem eq {}} {
     set next {}
-    foreach entry [reach $net $inverted] {
+    set ::lockups_met {}
+    set hop [reach $net $inverted]
+    # A lockup latch on the hop must be open while the clock is low and
+    # clocked from the net of the flop that launches into it.
+    foreach latch $::lockups_met {
+      incr lockups
+      if {$last eq {} || [[$latch findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} {
+        incr wrong_lockups
+        if {$first_wrong_lockup eq {}} {
+          set first_wrong_lockup "[$latch getName] on chain $chain is not clocked from the net of [expr {$last eq {} ? "a flop" : [$last getName]}]"
+        }
+      }
+    }
+    foreach entry $hop {
       lassign $entry iterm flip
       if {[string match port:scan_out* $iterm] || (![string match port:* $iterm] && [[$iterm getMTerm] getName] eq "SI")} {
         lappend next $entry
@@ -134,6 +156,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     dict set scan_flops $flop $chain
+    lappend order($chain) $flop
     set flop_clock [clock_port [[$flop findITerm CLK] getNet]]
     if {$flop_clock ne $clock} {
       set problem "holds [$flop getName] on $flop_clock"
@@ -155,10 +178,59 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths $length
 }
 
+# every latch of the layout is a lockup latch on a chain
+set latches 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(DLL|DHL)} [[$inst getMaster] getName]]} {
+    incr latches
+  }
+}
+verdict lockups [expr {$wrong_lockups == 0 && $latches == $lockups}] \
+  "$lockups lockup latches on the chains, $latches latches in the layout, $wrong_lockups on the wrong clock[expr {$wrong_lockups ? " ($first_wrong_lockup)" : ""}]"
+
 # every scan flop on a chain
 set loose [lmap {flop chain} $scan_flops {if {$chain eq {}} {$flop getName} else continue}]
 verdict flops [expr {[llength $loose] == 0}] \
   "[expr {[dict size $scan_flops] - [llength $loose]}] of [dict size $scan_flops] scan flops on chains[expr {[llength $loose] ? ", first loose [lindex $loose 0]" : ""}]"
+
+# The chains are stitched by clock net: the flops of one leaf net of the tree
+# stand in one run of a chain, so a net is met once in each chain that holds
+# it. A synchronizer's second stages follow their first stage wherever their
+# own clock net is, and are passed over.
+set runs 0
+set crossings 0
+set broken_runs 0
+set first_broken {}
+set nets [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set counted [dict create]
+  set hop_net {}
+  set run_net {}
+  foreach flop [expr {[info exists order($chain)] ? $order($chain) : {}}] {
+    set net [[$flop findITerm CLK] getNet]
+    if {$hop_net ne {} && $net ne $hop_net} {
+      incr crossings
+    }
+    set hop_net $net
+    if {[regexp {sync[^.]*\.data_out} [string map {\\ {}} [$flop getName]]]} {
+      continue
+    }
+    if {$net ne $run_net} {
+      incr runs
+      dict set nets $net 1
+      if {[dict exists $counted $net]} {
+        incr broken_runs
+        if {$first_broken eq {}} {
+          set first_broken "[$net getName] again at [$flop getName] in chain $chain"
+        }
+      }
+      dict set counted $net 1
+    }
+    set run_net $net
+  }
+}
+verdict runs [expr {$broken_runs == 0 && $runs > 0}] \
+  "[dict size $nets] clock nets in $runs runs, $crossings hops join two nets, $broken_runs runs of a net already met in its chain[expr {$broken_runs ? " ($first_broken)" : ""}]"
 
 # core chains of equal length
 set core_lengths [lreplace $lengths $apb_chain $apb_chain]

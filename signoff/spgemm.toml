@@ -43,6 +43,11 @@ what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pprot", "pstrb[1]", "pstrb[2]", "pstrb[3]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "the registers hold only pwdata[4:0] in byte 0, and paddr[1:0] and pprot are ignored (Chemung-SPGEMM interface, Registers)"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the clock is low and clocked from the launching register's clock net, on hops between two clock nets that hold repair would pad with two buffers or more; their outputs feed scan inputs alone, which functional mode holds still (Chemung-SPGEMM specification, Scan)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
