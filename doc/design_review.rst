@@ -220,10 +220,12 @@ stays open until its test or run exists and passes, and is then closed.
      - About a fifth of the routed cells are hold buffers, and no record said
        which paths they pad or which stage inserted them.
      - Medium
-     - ``make hold-count`` counts them by class and stage. Three quarters pad
-       scan hops between clock nets. Stitching the chains by clock net after the
-       tree is proposed for a later release, and the padding stays.
-     - Runs r015 and r017, and ``make hold-count`` under ``make signoff``
+     - ``make hold-count`` counts them by class and stage. Three quarters padded
+       scan hops between clock nets. From release 1.1 the chains are stitched
+       by clock net after the tree, and hold repair pads only ends that miss
+       its margin: 4,979 hold buffers, 349 of them on scan hops (run r023).
+     - Runs r015, r017 and r019 to r023, and ``make hold-count`` under
+       ``make signoff``
      - Closed
    * - C3
      - The outline was fixed at RTL freeze but held only by the flow's
@@ -231,4 +233,21 @@ stays open until its test or run exists and passes, and is then closed.
      - Low
      - The limits hold the die area as a goal of 61,800 to 61,900 um\ :sup:`2`.
      - Sign-off's goals check, run r018
+     - Closed
+   * - C4
+     - Release 1.1 puts a lockup latch on each scan hop between two clock nets
+       that hold repair would pad with two buffers or more. A latch that is
+       open while the clock is high, or clocked from the capturing flop's net,
+       would pass the shifted bit through in the same edge and lose it; a
+       chain that passes a latch where the checks look only for buffers would
+       read as broken.
+     - Medium
+     - Each latch is open while the clock is low and is clocked from the net of
+       the flop that launches into it, so the bit moves on at the falling edge
+       and the capturing flop holds it through its rising edge. Sign-off lists
+       the latches by name, and the shift mode times them.
+     - The scan chain check follows chains through latches and fails a latch
+       on another clock net (seen to fail on one latch moved to its capturing
+       flop's net) and any latch off a chain; the scan shift simulation shifts
+       all 16 chains through the 153 latches; ``make chain-faults``; run r023
      - Closed

@@ -496,11 +496,11 @@ load (run r018).
 Scan
 ====
 
-The block has sixteen scan chains stitched after placement, and every flop is
-a scan flop. There is no test-mode pin. scan_en high selects the scan input of
+The block has sixteen scan chains, stitched after the clock tree, and every
+flop is a scan flop. There is no test-mode pin. scan_en high selects the scan input of
 every flop and opens every clock gate, so every flop shifts on its own clock.
 
-.. list-table:: Chains of the signed-off layout (run r018, make scan-sim)
+.. list-table:: Chains of the signed-off layout (run r023, make scan-sim)
    :header-rows: 1
    :widths: 16 14 40 30
 
@@ -511,7 +511,7 @@ every flop and opens every clock gate, so every flop shifts on its own clock.
    * - 0 to 14
      - clk
      - scan_in[n] to scan_out[n]
-     - 1,841 (1,842 on chains 12 and 14)
+     - 1,841 (1,842 on chains 0 and 9)
    * - 15
      - pclk
      - scan_in[15] to scan_out[15]
@@ -522,6 +522,17 @@ each other, so one load takes 1,842 shifts, about 9.2 us at 200 MHz. The ASAP7
 scan flop has an inverting output, so whether a chain inverts from scan_in to
 scan_out depends on its flops and repeaters, and the order, length and
 inversion of each chain must be read from the final netlist.
+
+Each chain takes its flops clock net by clock net: the flops under one leaf
+buffer of the tree stand together in one run, so that most hops join two
+flops on the same clock wire. Of the 27,655 hops, 1,961 join two nets. 153 of
+these carry a lockup latch (DLLx1, cells named scan_lockup_N), open while the
+clock is low and clocked from the net of the flop before it: the bit moves on
+at the falling edge and the next flop takes it at the rising edge, so a chain
+still shifts one bit a cycle and a pattern tool sees no extra stage. The
+latches feed scan inputs alone and do nothing in functional mode, where
+scan_en is 0. A tool that reads the chains from the netlist must pass a
+latch from D to Q, as ``scripts/scan_chains.tcl`` does.
 
 Shift runs with scan_en high and both clocks at 200 MHz
 (``constraints/spgemm_shift.sdc``). No chain crosses between clk and pclk, and
@@ -544,7 +555,7 @@ as ordinary cells. Most of them lie on short flop-to-flop paths, the scan paths
 among them (Chemung-SPGEMM specification, section Cell, area and power budget).
 A chip that retimes the block flat should expect them and keep them.
 
-.. list-table:: Hold buffers by class of path and inserting stage (``make hold-count``, run r017)
+.. list-table:: Hold buffers by class of path and inserting stage (``make hold-count``, run r023)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -554,36 +565,44 @@ A chip that retimes the block flat should expect them and keep them.
      - Eco stage
      - Total
    * - Scan hop
-     - 12,037
-     - 623
-     - 5,617
-     - 18,277
+     - 177
+     - 99
+     - 73
+     - 349
    * - Functional
-     - 948
-     - 422
-     - 564
-     - 1,934
+     - 183
+     - 55
+     - 4
+     - 242
    * - From macro
-     - 115
-     - 1,775
+     - 172
+     - 1,190
      - 0
-     - 1,890
+     - 1,362
    * - Port
-     - 2,489
-     - 56
-     - 14
-     - 2,559
+     - 2,979
+     - 44
+     - 3
+     - 3,026
    * - Total
-     - 15,589
-     - 2,876
-     - 6,195
-     - 24,660
+     - 3,511
+     - 1,388
+     - 80
+     - 4,979
 
-The 24,660 hold buffers are 20.4% of the 120,822 routed standard cells and
-1,955 um2 of cell area. Every padded scan hop joins two registers on different
-clock nets, and no hop inside one clock net needed padding. Run r015 gives the
-cause of each class and proposes stitching the chains again by clock net after
-the tree, which would remove most of the scan padding.
+The 4,979 hold buffers are 4.9% of the 101,957 routed standard cells and
+411 um2 of cell area; release 1.0 (run r018) held 24,660, 20.4% of 120,822
+cells. No hop inside one clock net is padded. Of the 1,808 hops between two
+nets without a latch, 324 are padded with 349 buffers. The port class pads
+880 ends, 873 of which would miss hold at FF without it, by up to 49 ps
+(placement estimates). In release 1.0 these were mostly thru_in_data,
+b_fill_data and a_in_data (run r015), whose minimum input delay is 0 at the
+register that the port budget counts from. That delay stays 0: a higher value
+needs the driving block's own clock-to-output, which no view gives yet. The
+macro class pads paths from macro outputs; without it 67 ends would miss hold
+at SS by up to 19 ps, where the register files' views are typical only (run
+r015 traced such ends to the read data of the A queue and the C FIFO). Runs
+r015 and r019 to r023 give the causes and the trials.
 
 
 Estimates

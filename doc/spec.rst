@@ -535,9 +535,9 @@ them, and no write is ever half done.
 Scan
 ====
 
-Every flop is a scan flop. Sixteen chains are stitched by placement, fifteen on
-clk (scan_in[14:0] to scan_out[14:0]) and one on pclk (scan_in[15] to
-scan_out[15]). Chain 15 holds only the APB side's few pclk flops, so the clk
+Every flop is a scan flop. Sixteen chains are stitched once the clock tree is
+built, fifteen on clk (scan_in[14:0] to scan_out[14:0]) and one on pclk
+(scan_in[15] to scan_out[15]). Chain 15 holds only the APB side's few pclk flops, so the clk
 chains share the other flops, about 1,720 each, and one load takes about 8.6 us
 at the shift rate of 200 MHz. The chains of the routed layout are given in
 Chemung-SPGEMM integration notes, section Scan. The ASAP7 scan flop has an
@@ -545,6 +545,23 @@ inverting output only, so data inverts at each flop along a chain. No chain
 ends on a synchronizer's first stage, since its output would then reach a scan
 port without a second stage. In the RTL, scan_in is unread and scan_out is tied
 to zero.
+
+Each chain takes its flops clock net by clock net. The flops under one leaf
+buffer of the tree form one run, in place order, so a hop inside a run joins
+two flops on one clock wire and needs no hold padding. The runs go in a snake
+through bands of the die of equal flop count, and in windows of eight runs
+from the latest clock to the earliest, so that a hop from one run to the next
+inside a window has its capture clock no later than its launch clock. A hop
+between two clock nets that hold repair pads with two buffers or more takes a
+lockup latch instead: an ASAP7 DLLx1 (scan_lockup_N), open while the clock is
+low and clocked from the net of the flop that launches into it. The bit then
+moves on at the falling edge and the capturing flop takes it at the next
+rising edge, so the chain still shifts one bit a cycle. A latch is one cell
+against two or more buffers, and three times a buffer's area, so a hop that
+one buffer mends keeps its buffer. The latches feed scan inputs alone. The
+shift mode times them: the launching flop into the latch on one clock net,
+and the latch into the capturing flop over half a period. Sign-off lists them
+by name as the design's only latches (the layout of run r023 holds 153).
 
 scan_en drives the test pin of every clock gate, so every flop shifts whatever
 its gate's enable, and after the flow's flop swap it drives the scan enable of
@@ -918,17 +935,17 @@ for each leaf.
    * - Standard-cell power at full load, TT
      - 27.9 mW
 
-The routed design holds 24,660 hold buffers, 20.4% of its standard cells and
-1,955 um\ :sup:`2` of cell area, which is most of the growth from placement to
-routing (``make hold-count``, run r017). The clock tree stage inserted 15,589,
-the repair after global routing 2,876 and the eco stage 6,195. 18,277 of them
-pad scan hops between registers on two different clock nets, and no hop inside
-one clock net needed padding. 2,559 pad port paths, mostly the pass-through, B
-fill and A inputs, whose minimum input delay is 0. 1,890 pad paths from macro
-outputs, where the register files' read data miss hold at SS because their
-views are typical only, and 1,934 pad other register-to-register paths. Run
-r015 counts the layout of r014 the same way (21,760) and proposes stitching the
-chains again by clock net after the tree.
+The routed design holds 4,979 hold buffers, 4.9% of its 101,957 standard cells
+and 411 um\ :sup:`2` of cell area (``make hold-count``, run r023). The clock
+tree stage inserted 3,511, the repair after global routing 1,388 and the eco
+stage 80. 349 pad scan hops between registers on two clock nets, 153 such hops
+carry a lockup latch instead, and no hop inside one clock net needs padding.
+3,026 pad port paths, mostly the pass-through, B fill and A inputs, whose
+minimum input delay is 0. 1,362 pad paths from macro outputs, where the
+register files' read data miss hold at SS because their views are typical
+only, and 242 pad other register-to-register paths. Release 1.0 held 24,660
+hold buffers, 18,277 of them on scan hops, because its chains were stitched by
+place before the tree (runs r015, r018); runs r019 to r023 record the change.
 
 At full load and TT the standard cells draw 27.9 mW (run r018), against the
 plan's estimate of about 55 mW of dynamic power and under 1 mW of leakage. The

@@ -208,3 +208,53 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - 40,380 (cells 18,080, macros 22,300)
      - r018_release_1_0.rst
+   * - r019
+     - 7
+     - chains stitched by clock net after the tree, routed
+     - +15.6 (flow report, eco stage)
+     - 0
+     - +7.8 (flow report)
+     - 0 over real capacity
+     - 0
+     - 39,155 (cells 16,855, macros 22,300)
+     - r019_stitch_by_clock_net.rst
+   * - r020
+     - 7
+     - hold repair on global routes, two trials, failed
+     - +19.1 (flow report)
+     - 0
+     - -30.8 (flow report)
+     - 0 over real capacity
+     - 0 (first trial); second stopped in the eco stage
+     - 38,937 (cells 16,637, macros 22,300), first trial
+     - r020_hold_repair_on_global_routes.rst
+   * - r021
+     - 7
+     - runs in windows from the latest clock, routed
+     - +19.9 (flow report)
+     - 0
+     - +3.6 (flow report)
+     - 0 over real capacity
+     - 0
+     - 39,140 (cells 16,840, macros 22,300)
+     - r021_clock_windows.rst
+   * - r022
+     - 7
+     - hold repair pads only missing ends, routed, sign-off timing
+     - +16.5 at sign-off, all modes and corners
+     - 0
+     - +3.8 at sign-off
+     - 0 over real capacity
+     - 0
+     - 38,947 (cells 16,647, macros 22,300)
+     - r022_hold_missed_only.rst
+   * - r023
+     - 7
+     - lockup latches on multi-buffer hops, whole sign-off, SIGNOFF PASS, recorded
+     - +17.0 at sign-off, all modes and corners
+     - 0
+     - +2.1 at sign-off
+     - 1 edge short of tracks after repair
+     - 0
+     - 38,973 (cells 16,673, macros 22,300)
+     - r023_lockup_latches.rst
