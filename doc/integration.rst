@@ -6,7 +6,7 @@ Chemung-SPGEMM is delivered as one flat ASAP7 hard macro, one for each of the
 accelerator's engines. It takes A rows from an A source, fetches B rows from a
 fetch unit, sends C rows to a C sink, is configured over APB4 and carries the
 west neighbour's result bus through to the east. The die is 303.426 x
-203.850 um, and the block is signed off at 1.2 GHz (run r018). The ports,
+203.850 um, and the block is signed off at 1.2 GHz (run r024, release 1.1). The ports,
 protocols and registers are specified in Chemung-SPGEMM interface, and the
 design and its budgets in Chemung-SPGEMM specification.
 
@@ -102,9 +102,9 @@ places the block and routes registers to block pins on both pin layers of every
 edge, and holds every line of the pin order to the LEF. It then reads each
 Liberty view into the timer in a top carrying the block's ports and compares
 setup, hold and clock to output with the block's own extracted timing at the
-same corner, failing beyond 5 ps. Runs r016 and r018 give the results.
+same corner, failing beyond 5 ps. Runs r016, r018 and r024 give the results.
 
-.. list-table:: Read-back of the signed-off layout (run r018)
+.. list-table:: Read-back of the signed-off layout (run r024)
    :header-rows: 1
    :widths: 50 50
 
@@ -115,7 +115,7 @@ same corner, failing beyond 5 ps. Runs r016 and r018 give the results.
    * - Top routed to the block's pins
      - 19 nets, 0 markers
    * - Largest difference of a Liberty view from the block
-     - under 1.9 ps at SS, TT and FF (limit 5 ps)
+     - under 0.8 ps at SS, TT and FF (limit 5 ps)
 
 
 Clocks
@@ -151,8 +151,8 @@ synchronously. The block was timed with 25 ps of setup and 8 ps of hold
 uncertainty on both clocks.
 
 The register tree of clk is built with a skew bound of 25 ps. The memory
-macros are clocked early on branches of their own, at least 61.1 ps ahead of
-their registers at FF (run r018), as Chemung-SPGEMM specification describes in
+macros are clocked early on branches of their own, at least 64.7 ps ahead of
+their registers at FF (run r024), as Chemung-SPGEMM specification describes in
 section Timing budget. The run records give no insertion delay for the
 signed-off layout, and the Liberty views carry it in their arcs from each clock
 pin.
@@ -444,11 +444,11 @@ the committed points differ from the layout's.
    * - Worst drop, at the A queue
      - 1.38% (9.68 mV)
      - 1.59% (11.1 mV)
-     - r018
+     - r024
    * - Power drawn, each SRAM at 1.5 mW on top of its Liberty power
-     - 116.0 mW
+     - 116.55 mW
      -
-     - r018
+     - r024
 
 The bump array is an assumption. When the chip's bump map is known, the pitch,
 offset and pad size in ``scripts/bump_sources.py`` must be set to it, the
@@ -466,7 +466,7 @@ from that activity with parasitics that it extracts itself. The loads are
 defined in Chemung-SPGEMM specification, section Workloads. The hand-off
 carries the three reports.
 
-.. list-table:: Power at TT (run r018)
+.. list-table:: Power at TT (run r024)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -475,22 +475,23 @@ carries the three reports.
      - Macros, Liberty (mW)
      - Total (mW)
    * - Full
-     - 27.869
+     - 28.279
      - 60.243
-     - 88.112
+     - 88.522
    * - Partial (two leaves)
-     - 11.604
+     - 12.062
      - 60.203
-     - 71.807
+     - 72.265
    * - Idle
-     - 2.542
+     - 2.995
      - 60.190
-     - 62.732
+     - 63.185
 
-Standard-cell power at idle is 9.1% of full load and with two leaves 41.6%. The
+Standard-cell power at idle is 10.6% of full load and with two leaves 42.7%
+(9.1% and 41.6% in release 1.0, run r018). The
 macro figures come from typical-only abstract views and are estimates. The drop
-check adds 1.5 mW for each of the 16 memory macros, which gives 116.0 mW at full
-load (run r018).
+check adds 1.5 mW for each of the 16 memory macros, which gives 116.55 mW at
+full load (run r024).
 
 
 Scan
@@ -634,13 +635,13 @@ only and no layout. Every figure that rests on them is an estimate.
 Not checked
 ===========
 
-The block signs off whole under the release bars (run r018). These were not checked, or were checked
+The block signs off whole under the release bars (run r024). These were not checked, or were checked
 only in part:
 
 * Sign-off's antenna check gave not applicable, so the routed wires were not
   checked for antennas.
-* The GDS has 97,073 DRC markers in 16 rules that stock blocks break too,
-  and sign-off's deck ran on 131 of the die's 651 windows (run r018).
+* The GDS has 97,388 DRC markers in 17 rules that stock blocks break too,
+  and sign-off's deck ran on 131 of the die's 651 windows (run r024).
 * The memory macros have typical views only and no layout.
 * The bump array is assumed, not taken from the chip's bump map.
 * The Liberty views were compared with the block for one bit of each

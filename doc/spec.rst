@@ -916,24 +916,24 @@ for each leaf.
    * - Total negative slack
      - 0 ps
 
-.. list-table:: Routed design at seven leaves (run r018)
+.. list-table:: Routed design at seven leaves (run r023, release 1.1)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Result
    * - Cells after the clock tree and repair, without taps and fill
-     - 120,822 (93,956 after placement)
-   * - Cell area, macros, utilization with taps
-     - 18,080 and 22,300 um\ :sup:`2`, 67.7%
+     - 101,957 (93,956 after placement)
+   * - Cell area, macros, utilization
+     - 16,673 and 22,300 um\ :sup:`2`, 65.3%
    * - Worst setup and hold slack, extracted, both modes at SS, TT and FF
-     - +5.7 ps and +8.3 ps
+     - +17.0 ps and +2.1 ps
    * - SLVT share of cells
-     - 5.3%
+     - 7.7%
    * - Static drop, VDD and VSS
      - 1.38% and 1.59%
    * - Standard-cell power at full load, TT
-     - 27.9 mW
+     - 28.279 mW
 
 The routed design holds 4,979 hold buffers, 4.9% of its 101,957 standard cells
 and 411 um\ :sup:`2` of cell area (``make hold-count``, run r023). The clock
@@ -947,10 +947,10 @@ only, and 242 pad other register-to-register paths. Release 1.0 held 24,660
 hold buffers, 18,277 of them on scan hops, because its chains were stitched by
 place before the tree (runs r015, r018); runs r019 to r023 record the change.
 
-At full load and TT the standard cells draw 27.9 mW (run r018), against the
+At full load and TT the standard cells draw 28.3 mW (run r024), against the
 plan's estimate of about 55 mW of dynamic power and under 1 mW of leakage. The
 macros' typical-only views give about 60 mW, and sign-off adds 1.5 mW for each
-of the 16 memory macros, 116 mW in all (run r018). The static IR drop limit of 2.5% is 17.5 mV per rail,
+of the 16 memory macros, 116.6 mW in all (run r024). The static IR drop limit of 2.5% is 17.5 mV per rail,
 and the grid that meets it is described under Power grid. Standard-cell power at
 idle may be at most 15% of full load, which is close to the ungated clock trunk
 plus leakage, so gates sit high in the tree and the trunk is watched from the

@@ -258,3 +258,13 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - 38,973 (cells 16,673, macros 22,300)
      - r023_lockup_latches.rst
+   * - r024
+     - 7
+     - release 1.1, clean checkout, make release, SIGNOFF PASS
+     - +17.0 at sign-off, all modes and corners
+     - 0
+     - +2.1 at sign-off
+     - 1 edge short of tracks after repair
+     - 0
+     - 38,973 (cells 16,673, macros 22,300)
+     - r024_release_1_1.rst
