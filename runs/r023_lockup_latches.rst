@@ -123,7 +123,7 @@ runs with no net met twice in a chain, clk chains of 1,841 to 1,842 flops),
 whole), ``make scan-sim`` (16 of 16 chains shift, 27,671 flops, 3,684 cycles),
 ``make chain-faults`` (with SI of flop 900 of chain 3 cut, the chain check,
 the floorplan check and the simulation each fail on chain 3), ``make
-check-layout`` and ``make equiv-route`` (eqcheck exit 0) passed. The scan chain
+check-layout`` and ``make equiv-route`` (the equivalence checker exited 0) passed. The scan chain
 check also failed, as it should, on a copy with scan_lockup_7 moved to its
 capturing flop's clock net (1 on the wrong clock) and on the routed DEF of
 release 1.0, whose snake order meets 14,301 nets again within a chain.

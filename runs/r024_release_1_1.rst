@@ -160,7 +160,7 @@ power, handoff, handoff-readback and hold-count.
   chain check, the floorplan check and the shift simulation each failed on
   chain 3, as they must.
 - ``make equiv-route``: the routed netlist, latches included, proved equal to
-  the RTL with scan_en at 0 (eqcheck exit 0).
+  the RTL with scan_en at 0 (the equivalence checker exited 0).
 - ``make power`` at TT: standard cells 28.279 mW at full load, 12.062 mW with
   two leaves (42.7%, limit 45%) and 2.995 mW idle (10.6%, limit 15%). Against
   release 1.0 (27.869, 11.604 and 2.542 mW) the clock share rose by 0.58,

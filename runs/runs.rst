@@ -247,7 +247,7 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0 over real capacity
      - 0
      - 38,947 (cells 16,647, macros 22,300)
-     - r022_hold_missed_only.rst
+     - r022_hold_repair_missing_ends.rst
    * - r023
      - 7
      - lockup latches on multi-buffer hops, whole sign-off, SIGNOFF PASS, recorded
