@@ -43,7 +43,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 # sign-off's checks of the routed layout that continuous integration runs
 ROUTE_SIGNOFF_CHECKS ?= macros,grid,slack
 TEST_STEPS ?= model signoff-ci xcheck thru-latency synth equiv $(PLACE_TARGET) early check-floorplan \
-  $(ROUTE_TARGET) signoff-route equiv-route check-layout scan-check check-chains scan-sim chain-faults
+  $(ROUTE_TARGET) signoff-route equiv-route check-layout scan-check check-chains scan-sim chain-faults spare-faults
 
 .PHONY: all synth equiv equiv-route sim early early-synth check-floorplan signoff signoff-run signoff-ci signoff-route model test tools-check clean FORCE
 .DELETE_ON_ERROR:
@@ -147,7 +147,7 @@ $(BUILD)/check-floorplan/passed: $(STAMPS)/check-floorplan
 
 # sign-off of the whole level, then the project's own checks of the targets
 # that sign-off does not measure
-OWN_CHECKS ?= xcheck xcheck-synth thru-latency check-layout scan-check check-chains scan-sim chain-faults equiv-route power handoff handoff-readback hold-count
+OWN_CHECKS ?= xcheck xcheck-synth thru-latency check-layout scan-check check-chains scan-sim chain-faults spare-faults equiv-route power handoff handoff-readback hold-count
 
 signoff:
 	@passed=0; failed=0; \

@@ -215,3 +215,34 @@ proc plan_regions {} {
   }
   return $regions
 }
+
+# a spare cell of flow/spares.tcl, by its name
+proc is_spare {name} {
+  regexp $::spare_pattern $name
+}
+
+# A spare as placed: named as one, every input on a tie net of the spares and
+# every output open. A cell that is named as a spare but wired into the
+# design is none.
+proc idle_spare {inst} {
+  if {![is_spare [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {$net eq "NULL" || ![regexp {^spare_\d+_(hi|lo)$} [$net getName]]} {
+        return 0
+      }
+    } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      if {![regexp {^TIE} [[$inst getMaster] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}

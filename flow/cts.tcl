@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage_corners place
+load_stage_corners spares
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 set block [ord::get_db_block]

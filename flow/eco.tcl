@@ -64,14 +64,18 @@ puts "eco: [dict size $touched] nets touched, $rewired wires taken up"
 global_route -end_incremental
 detailed_route -output_drc [file join $::env(RESULTS_DIR) eco_drc.rpt] -verbose 1
 
-# fill
-set fill_cells {}
-foreach master {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t} {
-  foreach flavour {R L SL} {
-    lappend fill_cells ${master}_$flavour
+# fill: the widest cell first, so decap wherever one fits and plain filler in
+# what is left
+proc flavoured {masters} {
+  set cells {}
+  foreach master $masters {
+    foreach flavour {R L SL} {
+      lappend cells ${master}_ASAP7_75t_$flavour
+    }
   }
+  return $cells
 }
-filler_placement $fill_cells
+filler_placement [concat [flavoured $decap_masters] [flavoured $filler_masters]]
 global_connect
 check_placement
 

@@ -5,8 +5,9 @@ load_stage eco
 
 write_def [file join $::env(RESULTS_DIR) final.def]
 
-# taps and fill carry no logic, so the netlist for equivalence leaves them out
-write_verilog -remove_cells [list $tap_master FILLER*_ASAP7_75t_*] [file join $::env(RESULTS_DIR) final.v]
+# taps, decap and fill carry no logic, so the netlist for equivalence leaves
+# them out; the spares stay in it
+write_verilog -remove_cells [list $tap_master FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*] [file join $::env(RESULTS_DIR) final.v]
 
 # The router's markers and nets left without wires stop the flow.
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 # layout stages, each reading the database of the one before
 PNR_DIR := $(BUILD)/pnr
-PNR_STAGES := floorplan scan_swap macros pins pdn place
+PNR_STAGES := floorplan scan_swap macros pins pdn place spares
 START_DEF := $(PNR_DIR)/pdn.def
 PLACED_DEF := $(PNR_DIR)/placed.def
 LAYOUT_PICTURE := $(PNR_DIR)/placed.png
@@ -11,7 +11,7 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 # the check runs on the design before placement, for the starting
 # utilization, and again on the placed design
 CHECK_FLOORPLAN_RUN = CHECK_DEF=$(START_DEF) $(PNR_RUN) scripts/check_floorplan.tcl \
-  && CHECK_DEF=$(PLACED_DEF) $(PNR_RUN) scripts/check_floorplan.tcl
+  && CHECK_DEF=$(PLACED_DEF) CHECK_SPARES=1 $(PNR_RUN) scripts/check_floorplan.tcl
 
 .PHONY: floorplan place picture routed-picture
 
@@ -29,14 +29,15 @@ $(PNR_DIR)/macros.odb: $(PNR_DIR)/scan_swap.odb
 $(PNR_DIR)/pins.odb: $(PNR_DIR)/macros.odb
 $(PNR_DIR)/pdn.odb: $(PNR_DIR)/pins.odb
 $(PNR_DIR)/place.odb: $(PNR_DIR)/pdn.odb
+$(PNR_DIR)/spares.odb: $(PNR_DIR)/place.odb
 
 $(PNR_DIR)/%.odb:
 	@mkdir -p $(@D)
 	RESULTS_DIR=$(PNR_DIR) $(PNR_RUN) flow/$*.tcl > $(PNR_DIR)/$*.log 2>&1 || { tail -30 $(PNR_DIR)/$*.log; exit 1; }
-	@grep -h '^floorplan:\|^scan swap:\|^macros: [0-9]\|^pins:\|^place:' $(PNR_DIR)/$*.log || true
+	@grep -h '^floorplan:\|^scan swap:\|^macros: [0-9]\|^pins:\|^place:\|^spares:' $(PNR_DIR)/$*.log || true
 
 $(START_DEF): $(PNR_DIR)/pdn.odb ;
-$(PLACED_DEF): $(PNR_DIR)/place.odb ;
+$(PLACED_DEF): $(PNR_DIR)/spares.odb ;
 
 $(LAYOUT_PICTURE): $(PLACED_DEF) flow/picture.tcl
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(abspath $@) $(PICTURE_RUN) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }

@@ -153,4 +153,3 @@ report_worst_slack -max
 report_tns
 
 save_stage place
-write_def [file join $::env(RESULTS_DIR) placed.def]

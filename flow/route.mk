@@ -20,8 +20,8 @@ gds: $(FINAL_GDS)
 scan-check: $(BUILD)/scan-check/passed
 check-layout: $(BUILD)/check-layout/passed
 
-$(STAMPS)/route: $(PNR_DIR)/place.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/place.odb $(SDC_FUNC) $(SDC_SHARED) flow/settings.tcl flow/common.tcl flow/scan_stitch.tcl $(foreach stage,$(ROUTE_STAGES),flow/$(stage).tcl),$(PNR_VERSION) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LIB_FILES_SS) $(LIB_FILES_FF))
+$(STAMPS)/route: $(PNR_DIR)/spares.odb FORCE
+	$(call content_stamp,$(PNR_DIR)/spares.odb $(SDC_FUNC) $(SDC_SHARED) flow/settings.tcl flow/common.tcl flow/scan_stitch.tcl $(foreach stage,$(ROUTE_STAGES),flow/$(stage).tcl),$(PNR_VERSION) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LIB_FILES_SS) $(LIB_FILES_FF))
 
 $(PNR_DIR)/cts.odb: $(STAMPS)/route
 $(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb
@@ -49,7 +49,7 @@ $(BUILD)/scan-check/passed: $(STAMPS)/scan-check
 	@touch $@
 
 # the floorplan check again on the routed layout, its chain items included
-CHAIN_CHECK_RUN = CHECK_DEF=$(FINAL_DEF) CHECK_CHAINS=1 $(PNR_RUN) scripts/check_floorplan.tcl
+CHAIN_CHECK_RUN = CHECK_DEF=$(FINAL_DEF) CHECK_CHAINS=1 CHECK_SPARES=1 $(PNR_RUN) scripts/check_floorplan.tcl
 
 check-chains: $(BUILD)/check-chains/passed
 
@@ -59,8 +59,9 @@ $(STAMPS)/check-chains: $(FINAL_DEF) FORCE
 $(BUILD)/check-chains/passed: $(STAMPS)/check-chains
 	@mkdir -p $(@D)
 	$(CHAIN_CHECK_RUN) > $(@D)/check_floorplan.log 2>&1 || { grep -h '^FAIL\|^check_floorplan' $(@D)/check_floorplan.log || tail -20 $(@D)/check_floorplan.log; exit 1; }
-	@grep -h '^SKIP\|^FAIL\|^PASS scan\|^PASS chains\|^check_floorplan' $(@D)/check_floorplan.log
+	@grep -h '^SKIP\|^FAIL\|^PASS scan\|^PASS chains\|^PASS spares\|^check_floorplan' $(@D)/check_floorplan.log
 	@grep -q '^PASS chains' $(@D)/check_floorplan.log || { echo "the chain items did not run"; exit 1; }
+	@test $$(grep -c '^PASS spares' $(@D)/check_floorplan.log) -eq 2 || { echo "the spare items did not run"; exit 1; }
 	@touch $@
 
 # A broken copy of the routed layout (one SI pin of chain 3 cut) that the
@@ -90,6 +91,28 @@ $(CHAIN_FAULT_DIR)/passed: $(STAMPS)/chain-faults
 	  echo "chain faults: the scan shift simulation passes the broken chain"; exit 1; fi
 	@grep -h '^chain 3:' $(@D)/scan-sim/scan_sim.log | grep -v 'passed' || { echo "chain faults: the simulation did not fail on chain 3"; tail -5 $(@D)/scan_sim.out; exit 1; }
 	@echo "chain faults: the scan chain check, the floorplan check and the scan shift simulation each fail on the broken chain"
+	@touch $@
+
+# A copy of the routed layout with one spare group taken out, which the
+# floorplan check's reach item must fail on.
+SPARE_FAULT_DIR := $(BUILD)/spare-faults
+
+.PHONY: spare-faults
+
+spare-faults: $(SPARE_FAULT_DIR)/passed
+
+$(STAMPS)/spare-faults: $(FINAL_DEF) FORCE
+	$(call content_stamp,$(FINAL_DEF) scripts/break_spares.tcl scripts/check_floorplan.tcl flow/settings.tcl flow/common.tcl,$(PNR_VERSION) $(PNR_RUN))
+
+$(SPARE_FAULT_DIR)/passed: $(STAMPS)/spare-faults
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	CHECK_DEF=$(FINAL_DEF) BROKEN_DEF=$(@D)/broken.def $(PNR_RUN) scripts/break_spares.tcl > $(@D)/break.log 2>&1 || { tail -20 $(@D)/break.log; exit 1; }
+	@grep -h '^break spares:' $(@D)/break.log
+	@if CHECK_DEF=$(@D)/broken.def CHECK_CHAINS=1 CHECK_SPARES=1 $(PNR_RUN) scripts/check_floorplan.tcl > $(@D)/check_floorplan.log 2>&1; then \
+	  echo "spare faults: the floorplan check passes the layout with a group taken out"; exit 1; fi
+	@grep -h '^FAIL spares .* beyond ' $(@D)/check_floorplan.log || { echo "spare faults: the floorplan check failed, but not on the spares' reach"; grep '^FAIL' $(@D)/check_floorplan.log | head -5; exit 1; }
+	@echo "spare faults: the floorplan check fails on the layout with a group taken out"
 	@touch $@
 
 # targets on the final layout that sign-off does not hold as limits

@@ -186,7 +186,7 @@ proc stitch_chains {} {
   # scan flops by clock port
   set flops [dict create clk {} pclk {}]
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare [$inst getName]]} {
       continue
     }
     set port [scan_clock_port [[$inst findITerm CLK] getNet]]
@@ -376,7 +376,7 @@ proc stitch_chains {} {
   }
   set enables 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SE] ne "NULL"} {
+    if {[$inst findITerm SE] ne "NULL" && ![is_spare [$inst getName]]} {
       incr enables
     }
   }
@@ -401,7 +401,7 @@ proc scan_lockup_hops {} {
   set master [[ord::get_db] findMaster $::scan_lockup_master]
   set hops {}
   foreach flop [$block getInsts] {
-    if {![string match SDFH* [[$flop getMaster] getName]]} {
+    if {![string match SDFH* [[$flop getMaster] getName]] || [is_spare [$flop getName]]} {
       continue
     }
     set net [[$flop findITerm SI] getNet]

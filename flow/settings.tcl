@@ -155,3 +155,54 @@ set eco_hold_margin 5
 set hold_repair_options [expr {[info exists ::env(PNR_HOLD_REPAIR_OPTIONS)] ? $::env(PNR_HOLD_REPAIR_OPTIONS) : {}}]
 # the macros' 50 ps hold, met by an early clock alone
 set macro_lead_floor 50.0
+
+# spare cells for metal-only changes (flow/spares.tcl, after placement)
+# Each group holds, as {kind master count}, what a metal-only fix of this RTL
+# most likely needs: inverted or gated enables and valids (inv, nand2, nor2,
+# and2, or2), a condition added to a handshake (aoi21, oai21), an extra
+# register bit with its enable (flop with an ao22 hold mux), a mux on a select
+# (ao22 with an inv), a compare or parity bit (xor2), and buffers for a long
+# new wire (buf). The flops are the design's own scan flop. Every cell is in
+# the flops' flavour, LVT: a metal-only change cannot change a cell's
+# threshold (the implants are base layers), so a spare must be as fast as the
+# logic that it joins, and the group's leakage at LVT is about 0.02 uW.
+set spare_group {
+  inv   INVx2_ASAP7_75t_L    2
+  nand2 NAND2x1_ASAP7_75t_L  2
+  nor2  NOR2x1_ASAP7_75t_L   2
+  and2  AND2x2_ASAP7_75t_L   1
+  or2   OR2x2_ASAP7_75t_L    1
+  aoi21 AOI21x1_ASAP7_75t_L  1
+  oai21 OAI21x1_ASAP7_75t_L  1
+  ao22  AO22x1_ASAP7_75t_L   2
+  xor2  XOR2x1_ASAP7_75t_L   1
+  buf   BUFx4_ASAP7_75t_L    2
+  flop  SDFHx1_ASAP7_75t_L   2
+}
+# Each group has its own tie cells. Inputs of the OR-like gates go to the
+# high tie and all others, the flops' clock, data, scan and enable pins
+# among them, to the low one.
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_high_kinds {nor2 or2 oai21}
+# Instances are named spare_G_KIND_N and the tie cells spare_G_tiehi and
+# spare_G_tielo, G being the group's number.
+set spare_pattern {^spare_(\d+)_}
+# Every placed standard cell must lie within spare_reach (centre to centre,
+# Manhattan) of a complete group. The groups are chosen to cover every site of
+# the rows within spare_cover, which leaves room for the cells of a group to
+# spread around their centre and for later legalization.
+set spare_reach 25.0
+set spare_cover 21.0
+# No group centre stands in a pass-through fence or within this distance of a
+# macro edge that carries signal pins, which the macros' wiring needs.
+set spare_pin_clearance 5.0
+# sample pitch of the cover, and the window whose placed cell density weighs
+# each sample
+set spare_sample_pitch 2.0
+set spare_density_window 10.0
+
+# fill: decap first, in every gap where one fits, then plain filler; each in
+# all three flavours, so that the filler step can match a gap's neighbours
+set decap_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
+set filler_masters {FILLER FILLERxp5}

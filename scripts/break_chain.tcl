@@ -50,4 +50,4 @@ $si disconnect
 $si connect [[$flop findITerm QN] getNet]
 puts "break chain: SI of [$flop getName], flop $position of chain $chain, now on its own QN"
 write_def $::env(BROKEN_DEF)
-write_verilog -remove_cells [list $tap_master FILLER*_ASAP7_75t_*] $::env(BROKEN_NETLIST)
+write_verilog -remove_cells [list $tap_master FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*] $::env(BROKEN_NETLIST)

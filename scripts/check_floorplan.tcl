@@ -387,9 +387,15 @@ proc is_lockup {inst} {
 set plain {}
 set flops {}
 set lockups 0
+set spare_flops 0
 foreach inst $cells {
   set cell [[$inst getMaster] getName]
-  if {[is_lockup $inst]} {
+  if {[idle_spare $inst]} {
+    # a spare's pins are tied, and it joins a chain only by a metal change
+    if {[string match SDFH* $cell]} {
+      incr spare_flops
+    }
+  } elseif {[is_lockup $inst]} {
     incr lockups
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $cell]} {
     lappend plain "[$inst getName] ($cell)"
@@ -397,7 +403,7 @@ foreach inst $cells {
     lappend flops $inst
   }
 }
-verdict scan [expr {[llength $plain] == 0}] "[llength $flops] scan flops, $lockups lockup latches, [llength $plain] plain [lrange $plain 0 2]"
+verdict scan [expr {[llength $plain] == 0}] "[llength $flops] scan flops, $lockups lockup latches, [llength $plain] plain [lrange $plain 0 2], $spare_flops spare flops apart"
 set wrong_enable 0
 foreach flop $flops {
   if {[scan_enable_parity [$flop findITerm SE]] != 0} {
@@ -501,6 +507,107 @@ if {$looped == [llength $flops] && !$want_chains} {
   }
   verdict chains [expr {$chains == $scan_chain_count && [dict size $visited] == [llength $flops]}] \
     "$chains of $scan_chain_count chains whole, [dict size $visited] of [llength $flops] flops on them [lrange $broken 0 2]"
+}
+
+# spares: every group complete and idle, and one in reach of every placed cell
+set want_spares [expr {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES)}]
+if {!$want_spares} {
+  puts [format "%s %-12s %s" SKIP spares "not checked before placement, where the flow has placed no spares yet"]
+} else {
+  set expected [dict create tiehi 1 tielo 1]
+  foreach {kind master count} $spare_group {
+    dict set expected $kind $count
+  }
+  set groups [dict create]
+  set centres [dict create]
+  set wired {}
+  foreach inst [$block getInsts] {
+    if {![regexp $spare_pattern [$inst getName] prefix group]} {
+      continue
+    }
+    set kind [string range [$inst getName] [string length $prefix] end]
+    regexp {^(.+)_\d+$} $kind -> kind
+    if {![idle_spare $inst]} {
+      lappend wired [$inst getName]
+      continue
+    }
+    dict set groups $group $kind [expr {([dict exists $groups $group $kind] ? [dict get $groups $group $kind] : 0) + 1}]
+    dict lappend centres $group [$inst getBBox]
+  }
+  set complete {}
+  set incomplete {}
+  dict for {group kinds} $groups {
+    set whole [expr {[dict size $kinds] == [dict size $expected]}]
+    dict for {kind count} $expected {
+      if {![dict exists $kinds $kind] || [dict get $kinds $kind] != $count} {
+        set whole 0
+      }
+    }
+    if {$whole} {
+      set x 0.0
+      set y 0.0
+      set boxes [dict get $centres $group]
+      foreach box $boxes {
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      lappend complete [list $group [expr {$x / [llength $boxes]}] [expr {$y / [llength $boxes]}]]
+    } else {
+      lappend incomplete $group
+    }
+  }
+  verdict spares [expr {[llength $complete] > 0 && [llength $incomplete] == 0 && [llength $wired] == 0}] \
+    "[llength $complete] complete groups of [dict size $groups], incomplete [lrange $incomplete 0 4], [llength $wired] spare-named cells wired into the design [lrange $wired 0 2]"
+
+  # reach, by buckets as wide as the reach
+  set reach [expr {$spare_reach * $dbu}]
+  set buckets [dict create]
+  foreach entry $complete {
+    lassign $entry group x y
+    dict lappend buckets [list [expr {int($x / $reach)}] [expr {int($y / $reach)}]] [list $x $y]
+  }
+  set checked 0
+  set beyond 0
+  set worst 0.0
+  set worst_cell {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set bx [expr {int($x / $reach)}]
+    set by [expr {int($y / $reach)}]
+    set nearest {}
+    for {set i -1} {$i <= 1} {incr i} {
+      for {set j -1} {$j <= 1} {incr j} {
+        set key [list [expr {$bx + $i}] [expr {$by + $j}]]
+        if {![dict exists $buckets $key]} {
+          continue
+        }
+        foreach centre [dict get $buckets $key] {
+          lassign $centre cx cy
+          set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+          if {$nearest eq {} || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+      }
+    }
+    incr checked
+    if {$nearest eq {} || $nearest > $reach} {
+      incr beyond
+      if {$beyond == 1} {
+        set worst_cell [format "%s at (%.1f, %.1f)" [$inst getName] [um $x] [um $y]]
+      }
+    } elseif {$nearest > $worst} {
+      set worst $nearest
+    }
+  }
+  verdict spares [expr {$checked > 0 && $beyond == 0}] \
+    [format "%d of %d placed cells beyond %.0f um of a complete group%s, the farthest within reach at %.2f um" \
+       $beyond $checked $spare_reach [expr {$beyond ? ", first $worst_cell" : ""}] [um $worst]]
 }
 
 puts "check_floorplan: $failures failed on $::env(CHECK_DEF)"

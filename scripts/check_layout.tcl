@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow common.tcl]
 
 set max_slvt_share 0.32
 set min_gated_share 0.90
@@ -56,6 +56,11 @@ set spacer_count 0
 set tap_count 0
 set vt_counts [dict create L 0 SL 0 R 0]
 set unparsed [dict create]
+set decap_count 0
+set decap_area 0.0
+set spacer_area 0.0
+set spares {}
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -64,6 +69,11 @@ foreach inst [$block getInsts] {
     incr macro_count
   } elseif {$type eq "CORE_SPACER"} {
     incr spacer_count
+    set spacer_area [expr {$spacer_area + [area_um2 $master]}]
+    if {[string match DECAP* [$master getName]]} {
+      incr decap_count
+      set decap_area [expr {$decap_area + [area_um2 $master]}]
+    }
   } elseif {[string match *WELLTAP* $type] || [string match *ENDCAP* $type]} {
     set tap_area [expr {$tap_area + [area_um2 $master]}]
     incr tap_count
@@ -71,6 +81,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [area_um2 $master]}]
     dict incr vt_counts $vt
     lappend cells $inst
+    if {[idle_spare $inst]} {
+      lappend spares $inst
+      set spare_area [expr {$spare_area + [area_um2 $master]}]
+    }
   } else {
     dict incr unparsed "[$master getName] ($type)"
   }
@@ -79,6 +93,16 @@ verdict cells [expr {[llength $cells] > 0 && [dict size $unparsed] == 0}] \
   [format "%d standard cells, %d macros, %d taps, %d fill and decap, %d unparsed masters%s" \
      [llength $cells] $macro_count $tap_count $spacer_count [dict size $unparsed] \
      [expr {[dict size $unparsed] ? " such as [lrange [dict keys $unparsed] 0 2]" : ""}]]
+
+# spares and decap
+# The spares are counted among the standard cells, and decap among the fill,
+# whose area is that of the free sites.
+set spare_flops [llength [lmap inst $spares {if {[string match SDFH* [[$inst getMaster] getName]]} {set inst} else continue}]]
+note spares [format "%d spare cells (%d flops), %.1f um2, %.2f%% of %d standard cells and %.2f%% of their %.0f um2" \
+               [llength $spares] $spare_flops $spare_area [percent [llength $spares] [llength $cells]] [llength $cells] \
+               [percent $spare_area $cell_area] $cell_area]
+note decap [format "%d decap cells, %.1f um2, %.1f%% of the %.0f um2 of free sites" \
+              $decap_count $decap_area [percent $decap_area $spacer_area] $spacer_area]
 
 # utilization
 # The statement of work sets 62% only at the start of placement, and no bar for
@@ -123,6 +147,8 @@ foreach inst $cells {
   }
   if {[string match ICG* $name]} {
     incr gates
+  } elseif {[idle_spare $inst]} {
+    continue
   } elseif {[regexp {^(DFF|SDF|ASYNC_DFF)} $name]} {
     lappend flops [list $inst $clock_pin]
   } elseif {[regexp {^(DHL|DLL)} $name]} {
@@ -187,8 +213,8 @@ foreach flop $flops {
 set flop_count [llength $flops]
 set gated [percent [expr {$flop_count - $ungated}] $flop_count]
 verdict clock_gating [expr {$flop_count > 0 && $gated >= 100 * $min_gated_share}] \
-  [format "%.2f%% of %d flops behind clock gates (at least %.0f%%), %d ungated" \
-     $gated $flop_count [expr {100 * $min_gated_share}] $ungated]
+  [format "%.2f%% of %d flops behind clock gates (at least %.0f%%), %d ungated, %d spare flops apart" \
+     $gated $flop_count [expr {100 * $min_gated_share}] $ungated $spare_flops]
 if {$ungated > 0} {
   note ungated "by unit: [join [lmap {unit count} [lsort -stride 2 -index 1 -integer -decreasing $units] {string cat $unit " " $count}] ", "]"
   note ungated "by clock source: [join [lmap {source count} $sources {string cat $source " " $count}] ", "]"

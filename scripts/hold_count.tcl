@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set ::clock_tree_built 1
 set database_dir $::env(RESULTS_DIR)
 set report_file $::env(HOLD_REPORT)
-set stages {place cts route eco}
+set stages {spares cts route eco}
 set repair_stages {cts route eco}
 set classes {scan functional macro port}
 

@@ -119,6 +119,31 @@ foreach load $loads {
     [dict get $result $load Combinational] [dict get $result $load Macro] $share]
 }
 
+# spares' leakage, the same at every load since their inputs are tied
+set spares [get_cells -quiet spare_*]
+if {[llength $spares] == 0} {
+  fail "no spare cells in $::env(POWER_DEF)"
+} else {
+  sta::redirect_string_begin
+  report_power -instances $spares -digits 6
+  set text [sta::redirect_string_end]
+  set spare_leakage 0.0
+  set rows 0
+  set number {[-+0-9.eE]+}
+  foreach line [split $text \n] {
+    if {[regexp "^\\s*($number)\\s+($number)\\s+($number)\\s+($number)\\s+(spare_\\S+)\\s*\$" $line -> internal switching leakage total name]} {
+      set spare_leakage [expr {$spare_leakage + $leakage}]
+      incr rows
+    }
+  }
+  if {$rows != [llength $spares]} {
+    fail "the power report lists $rows of [llength $spares] spare cells"
+  } else {
+    puts [format "power: spares %d cells, leakage %.3f uW at every load (%.4f%% of full load)" \
+      $rows [expr {1e6 * $spare_leakage}] [expr {100.0 * 1e3 * $spare_leakage / [dict get $result full Total]}]]
+  }
+}
+
 # standard-cell power against full load
 set full [dict get $result full cells]
 if {$full <= 0.0} {

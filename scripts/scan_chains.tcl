@@ -85,8 +85,12 @@ proc clock_port {net} {
   return $port
 }
 
+# spare flops, named as such and clocked from their group's tie, stay apart
 set scan_flops [lsort [lmap name [array names masters] {
-  if {[string match SDFH* $masters($name)]} {set name} else continue
+  if {[string match SDFH* $masters($name)] && !([regexp {^spare_\d+_} $name] && [regexp {^spare_\d+_lo$} $nets($name,CLK)])} {set name} else continue
+}]]
+set spare_flops [lsort [lmap name [array names masters] {
+  if {[string match SDFH* $masters($name)] && [regexp {^spare_\d+_} $name] && [regexp {^spare_\d+_lo$} $nets($name,CLK)]} {set name} else continue
 }]]
 
 # Each chain is followed from its scan_in through SI and QN. A chain that
@@ -150,7 +154,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend table "$chain $clock $flops $inverters $status"
   puts "chain $chain: $flops flops on $clock, $inverters inverters, $status[expr {$note ne {} ? ", $note" : ""}]"
 }
-puts "scan chains: $placed of [llength $scan_flops] scan flops on $chain_count chains"
+puts "scan chains: $placed of [llength $scan_flops] scan flops on $chain_count chains, [llength $spare_flops] spare flops apart"
 
 set channel [open $table_file w]
 puts $channel [join $table \n]

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
 set chain_count 16
 set apb_chain 15
 set length_spread 0.01
@@ -77,7 +79,15 @@ proc clock_port {net} {
 # scan flops and enables
 set scan_flops [dict create]
 set enables 0
+set spare_flops 0
 foreach inst [$block getInsts] {
+  # spare flops stay off the chains with their pins tied
+  if {[idle_spare $inst]} {
+    if {[$inst findITerm SI] ne "NULL"} {
+      incr spare_flops
+    }
+    continue
+  }
   if {[$inst findITerm SI] ne "NULL"} {
     dict set scan_flops $inst {}
   }
@@ -191,7 +201,7 @@ verdict lockups [expr {$wrong_lockups == 0 && $latches == $lockups}] \
 # every scan flop on a chain
 set loose [lmap {flop chain} $scan_flops {if {$chain eq {}} {$flop getName} else continue}]
 verdict flops [expr {[llength $loose] == 0}] \
-  "[expr {[dict size $scan_flops] - [llength $loose]}] of [dict size $scan_flops] scan flops on chains[expr {[llength $loose] ? ", first loose [lindex $loose 0]" : ""}]"
+  "[expr {[dict size $scan_flops] - [llength $loose]}] of [dict size $scan_flops] scan flops on chains[expr {[llength $loose] ? ", first loose [lindex $loose 0]" : ""}], $spare_flops spare flops apart"
 
 # The chains are stitched by clock net: the flops of one leaf net of the tree
 # stand in one run of a chain, so a net is met once in each chain that holds
