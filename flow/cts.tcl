@@ -91,7 +91,7 @@ while {[llength $nets] > 0} {
 # give up the same time. Taps are tried in the order of a simple guess, and
 # the first one measured inside the window is kept.
 set macro_lead 70.0
-set lead_window {58.0 90.0}
+set lead_window {65.0 90.0}
 set branch_buffer BUFx12f_ASAP7_75t_L
 set branch_spacing 45.0
 set branch_stage_delay 14.0
