@@ -147,7 +147,7 @@ $(BUILD)/check-floorplan/passed: $(STAMPS)/check-floorplan
 
 # sign-off of the whole level, then the project's own checks of the targets
 # that sign-off does not measure
-OWN_CHECKS ?= xcheck xcheck-synth thru-latency check-layout scan-check check-chains scan-sim chain-faults spare-faults equiv-route power handoff handoff-readback hold-count
+OWN_CHECKS ?= xcheck xcheck-synth thru-latency check-layout scan-check check-chains scan-sim chain-faults spare-faults equiv-route power decap-estimate handoff handoff-readback hold-count
 
 signoff:
 	@passed=0; failed=0; \
@@ -324,6 +324,23 @@ DROP_SOURCES := signoff/$(TOP)_sources.toml
 
 power-sources: $(FINAL_DEF)
 	python3 scripts/bump_sources.py $(FINAL_DEF) $(DROP_SOURCES)
+
+# Estimate of the decap capacitance from the kit cells' gate area, beside the
+# charge per cycle of the sign-off power recorded in runs/signoff.csv. The
+# kit's views give decap no capacitance.
+DECAP_DIR := $(BUILD)/decap
+DECAP_POWER_MW = $(shell awk -F, '$$2 == "power_mw" {print $$3}' runs/signoff.csv)
+
+.PHONY: decap-estimate
+
+decap-estimate: $(DECAP_DIR)/estimate.txt
+
+$(DECAP_DIR)/estimate.txt: $(FINAL_DEF) scripts/decap_estimate.py runs/signoff.csv
+	@mkdir -p $(@D)
+	@test -n "$(DECAP_POWER_MW)" || { echo "decap: runs/signoff.csv has no power_mw"; exit 1; }
+	$(LAYOUT_PYTHON) scripts/decap_estimate.py $(FINAL_DEF) --power-mw $(DECAP_POWER_MW) --volts 0.7 --freq-ghz 1.2 > $@.tmp
+	@cat $@.tmp
+	@mv $@.tmp $@
 
 # power at full load, partial load and idle
 POWER_DIR := $(BUILD)/power
