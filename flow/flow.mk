@@ -43,6 +43,17 @@ $(LAYOUT_PICTURE): $(PLACED_DEF) flow/picture.tcl
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(abspath $@) $(PICTURE_RUN) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 	convert $@ -resize 800x -strip -colors 64 $@
 
+# where the spare groups stand on the routed layout
+SPARE_PICTURE := $(PNR_DIR)/spares.png
+
+.PHONY: spare-map
+
+spare-map: $(SPARE_PICTURE)
+
+$(SPARE_PICTURE): $(FINAL_DEF) scripts/spare_map.py
+	python3 scripts/spare_map.py $(FINAL_DEF) "$(ADDITIONAL_LEFS)" $(PNR_DIR)/spares.ppm
+	convert $(PNR_DIR)/spares.ppm -resize 800x -strip -colors 64 $@
+
 $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(abspath $@) $(PICTURE_RUN) flow/picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1 || { tail -20 $(PNR_DIR)/routed_picture.log; exit 1; }
 	convert $@ -resize 800x -strip -colors 64 $@
