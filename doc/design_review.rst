@@ -4,7 +4,7 @@ Chemung-SPGEMM design review
 
 The table keeps the findings of the Chemung-SPGEMM design review (R1 to R12) and
 of the second review of the plan (S1 to S4), and the findings of the review of
-the first signed-off layout (C1 to C3). Each row gives the failing case, its
+the signed-off layouts and their releases (C1 to C5). Each row gives the failing case, its
 severity, the fix now in the design or the reason for none, and the test or run
 that covers it. Tests are runs of the top-level testbench, named by their
 ``test`` argument, and runs of the flow are named by their records. A finding
@@ -250,4 +250,27 @@ stays open until its test or run exists and passes, and is then closed.
        on another clock net (seen to fail on one latch moved to its capturing
        flop's net) and any latch off a chain; the scan shift simulation shifts
        all 16 chains through the 153 latches; ``make chain-faults``; run r023
+     - Closed
+   * - C5
+     - Release 1.2 adds spare cell groups and decap. A spare flop on the
+       clock tree or on a chain would load the tree or change a chain's
+       length; a functional flop taken for a spare would be left off its
+       chain unseen; a repair could use, resize or remove a spare; extra
+       registers could break the equivalence proofs; spares and decap add
+       leakage; decap placed after routing could short to the wiring.
+     - Medium
+     - Every spare input is tied to its group's tie cells and every output is
+       open. A cell counts as a spare only while it is so wired, so the scan
+       checks count any flop with a functional pin as a scan flop. The gates,
+       tie cells and tie nets are dont_touch. The spare flops are LVT like the
+       design's flops, and decap has no view, so the spares' leakage is
+       reported apart.
+     - The floorplan check's spare items on the placed and the routed layout
+       (complete idle groups, every placed cell within 25 um of one);
+       ``make spare-faults`` (fails with a group taken out);
+       ``make scan-check``, ``make check-chains``, ``make scan-sim`` and
+       ``make chain-faults`` with the spare flops apart; ``make equiv-route``
+       and sign-off's equiv, rtl and clocks checks on the netlist with the
+       spares; ``make power`` (spare leakage); sign-off's lvs and drc on the
+       GDS with decap; runs r025 and r026
      - Closed

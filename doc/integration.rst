@@ -151,8 +151,8 @@ synchronously. The block was timed with 25 ps of setup and 8 ps of hold
 uncertainty on both clocks.
 
 The register tree of clk is built with a skew bound of 25 ps. The memory
-macros are clocked early on branches of their own, at least 64.7 ps ahead of
-their registers at FF (run r024), as Chemung-SPGEMM specification describes in
+macros are clocked early on branches of their own, at least 61.6 ps ahead of
+their registers at FF (run r026), as Chemung-SPGEMM specification describes in
 section Timing budget. The run records give no insertion delay for the
 signed-off layout, and the Liberty views carry it in their arcs from each clock
 pin.
@@ -444,11 +444,11 @@ the committed points differ from the layout's.
    * - Worst drop, at the A queue
      - 1.38% (9.68 mV)
      - 1.59% (11.1 mV)
-     - r024
+     - r026
    * - Power drawn, each SRAM at 1.5 mW on top of its Liberty power
-     - 116.55 mW
+     - 116.09 mW
      -
-     - r024
+     - r026
 
 The bump array is an assumption. When the chip's bump map is known, the pitch,
 offset and pad size in ``scripts/bump_sources.py`` must be set to it, the
@@ -466,7 +466,7 @@ from that activity with parasitics that it extracts itself. The loads are
 defined in Chemung-SPGEMM specification, section Workloads. The hand-off
 carries the three reports.
 
-.. list-table:: Power at TT (run r024)
+.. list-table:: Power at TT (run r026)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -475,24 +475,24 @@ carries the three reports.
      - Macros, Liberty (mW)
      - Total (mW)
    * - Full
-     - 28.279
+     - 27.960
      - 60.243
-     - 88.522
+     - 88.203
    * - Partial (two leaves)
-     - 12.062
+     - 11.788
      - 60.203
-     - 72.265
+     - 71.991
    * - Idle
-     - 2.995
+     - 2.741
      - 60.190
-     - 63.185
+     - 62.931
 
-Standard-cell power at idle is 10.6% of full load and with two leaves 42.7%
-(9.1% and 41.6% in release 1.0, run r018). The
-macro figures come from typical-only abstract views and are estimates. The drop
-check adds 1.5 mW for each of the 16 memory macros, which gives 116.55 mW at
-full load (run r024).
-
+Standard-cell power at idle is 9.8% of full load and with two leaves 42.2%
+(10.6% and 42.7% in release 1.1, run r024). The spares' leakage, 2.2 uW, is
+among these figures, and decap, which has no view, is not. The macro figures
+come from typical-only abstract views and are estimates. The drop check adds
+1.5 mW for each of the 16 memory macros, which gives 116.09 mW at full load
+(run r026).
 
 Scan
 ====
@@ -501,7 +501,7 @@ The block has sixteen scan chains, stitched after the clock tree, and every
 flop is a scan flop. There is no test-mode pin. scan_en high selects the scan input of
 every flop and opens every clock gate, so every flop shifts on its own clock.
 
-.. list-table:: Chains of the signed-off layout (run r023, make scan-sim)
+.. list-table:: Chains of the signed-off layout (run r026, make scan-sim)
    :header-rows: 1
    :widths: 16 14 40 30
 
@@ -518,7 +518,9 @@ every flop and opens every clock gate, so every flop shifts on its own clock.
      - scan_in[15] to scan_out[15]
      - 54
 
-The chains hold all 27,671 flops. The clk chains are balanced to within 1% of
+The chains hold all 27,671 functional flops. The 204 spare flops are on no
+chain: their scan input, scan enable, data and clock are tied low until a
+metal-only change uses them (see Spare cells and decap). The clk chains are balanced to within 1% of
 each other, so one load takes 1,842 shifts, about 9.2 us at 200 MHz. The ASAP7
 scan flop has an inverting output, so whether a chain inverts from scan_in to
 scan_out depends on its flops and repeaters, and the order, length and
@@ -526,7 +528,7 @@ inversion of each chain must be read from the final netlist.
 
 Each chain takes its flops clock net by clock net: the flops under one leaf
 buffer of the tree stand together in one run, so that most hops join two
-flops on the same clock wire. Of the 27,655 hops, 1,961 join two nets. 153 of
+flops on the same clock wire. Of the 27,655 hops, 1,962 join two nets. 163 of
 these carry a lockup latch (DLLx1, cells named scan_lockup_N), open while the
 clock is low and clocked from the net of the flop before it: the bit moves on
 at the falling edge and the next flop takes it at the rising edge, so a chain
@@ -556,7 +558,7 @@ as ordinary cells. Most of them lie on short flop-to-flop paths, the scan paths
 among them (Chemung-SPGEMM specification, section Cell, area and power budget).
 A chip that retimes the block flat should expect them and keep them.
 
-.. list-table:: Hold buffers by class of path and inserting stage (``make hold-count``, run r023)
+.. list-table:: Hold buffers by class of path and inserting stage (``make hold-count``, run r026)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -566,45 +568,102 @@ A chip that retimes the block flat should expect them and keep them.
      - Eco stage
      - Total
    * - Scan hop
-     - 177
-     - 99
-     - 73
-     - 349
+     - 191
+     - 89
+     - 64
+     - 344
    * - Functional
-     - 183
-     - 55
-     - 4
-     - 242
+     - 168
+     - 126
+     - 14
+     - 308
    * - From macro
-     - 172
-     - 1,190
+     - 92
+     - 1,048
      - 0
-     - 1,362
+     - 1,140
    * - Port
-     - 2,979
-     - 44
-     - 3
-     - 3,026
+     - 2,582
+     - 76
+     - 0
+     - 2,658
    * - Total
-     - 3,511
-     - 1,388
-     - 80
-     - 4,979
+     - 3,033
+     - 1,339
+     - 78
+     - 4,450
 
-The 4,979 hold buffers are 4.9% of the 101,957 routed standard cells and
-411 um2 of cell area; release 1.0 (run r018) held 24,660, 20.4% of 120,822
-cells. No hop inside one clock net is padded. Of the 1,808 hops between two
-nets without a latch, 324 are padded with 349 buffers. The port class pads
-880 ends, 873 of which would miss hold at FF without it, by up to 49 ps
-(placement estimates). In release 1.0 these were mostly thru_in_data,
+The 4,450 hold buffers are 4.3% of the 103,727 routed standard cells and
+384 um2 of cell area; release 1.1 (run r024) held 4,979 and release 1.0
+(run r018) 24,660. No hop inside one clock net is padded. Of the 1,799 hops
+between two nets without a latch, 329 are padded with 344 buffers. The port
+class pads 878 ends, 865 of which would miss hold at FF without it, by up to
+36 ps (placement estimates). In release 1.0 these were mostly thru_in_data,
 b_fill_data and a_in_data (run r015), whose minimum input delay is 0 at the
 register that the port budget counts from. That delay stays 0: a higher value
 needs the driving block's own clock-to-output, which no view gives yet. The
-macro class pads paths from macro outputs; without it 67 ends would miss hold
-at SS by up to 19 ps, where the register files' views are typical only (run
+macro class pads paths from macro outputs; without it 83 ends would miss hold
+at SS by up to 13 ps, where the register files' views are typical only (run
 r015 traced such ends to the read data of the A queue and the C FIFO). Runs
-r015 and r019 to r023 give the causes and the trials.
+r015 and r019 to r023 give the causes and the trials. Port padding also costs
+setup: the worst setup path of run r026, from b_req_ready, runs through two
+hold buffers (88 ps).
 
+
+Spare cells and decap
+=====================
+
+The layout carries 102 groups of spare cells for a change of the metal and via
+masks alone, and decap in the free sites of the rows. Chemung-SPGEMM
+specification, section Spare cells and decap, gives a group's content and how
+the groups are placed.
+
+.. list-table:: Spares and decap of the routed layout (run r026)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Spare groups
+     - 102 of 19 cells, every placed cell within 23.1 um of one (at most 25)
+   * - Spare cells
+     - 1,938 (204 flops), 237.9 um\ :sup:`2`, 1.87% of the 103,727 standard
+       cells and 1.41% of their area
+   * - Spare leakage at TT
+     - 2.2 uW, 0.0025% of the block at full load (``make power``)
+   * - Decap cells
+     - 75,895, 15,690 um\ :sup:`2`, 93.5% of the 16,786 um\ :sup:`2` of
+       free sites
+   * - Decap capacitance, estimate
+     - 135 pF at TT
+   * - Charge per cycle at full load
+     - 138 pC, from 116.09 mW at 0.7 V and 1.2 GHz
+
+The hand-off netlist carries the spares under their own names (spare_G_KIND_N,
+with tie cells spare_G_tiehi and spare_G_tielo on nets spare_G_hi and
+spare_G_lo). They have no load, so a chip flow that reads the netlist must
+keep them: mark the spare cells and their tie nets dont_touch, as the block's
+own flow does, and keep any unloaded-cell removal away from them. Decap and
+plain filler are left out of the netlist, like the taps, and stand in the GDS
+and the DEF.
+
+A metal-only change is made on the routed database of the release. The chosen
+spares' inputs leave their tie nets for the new nets, their outputs are joined
+to the logic that they feed, and the wires of every touched net are removed and
+routed again incrementally. Cells, decap and filler stay where they are, so
+sign-off's frozen check can hold the change to the base layers of this layout.
+A spare flop takes its clock from the nearest leaf net of the tree, and a place
+in a chain as Chemung-SPGEMM specification, section Scan, describes.
+
+The decap estimate comes from ``make decap-estimate``
+(``scripts/decap_estimate.py``). The kit's views give decap no capacitance, so
+the script measures each decap cell's channel area in the kit GDS, counts the
+fins under each gate, and takes the fin height, fin thickness and oxide
+thickness of the kit's TT model cards, which gives 34.5 fF/um\ :sup:`2` over
+70.5 nm of gate width per fin. Overlap and fringe capacitance are not counted,
+so the estimate is low. At 5% droop (35 mV) the decap gives 4.7 pC, 3.4% of
+the charge that the block draws in one cycle at full load, so the chip's grid
+and package must supply the rest within the cycle.
 
 Estimates
 =========
@@ -630,6 +689,9 @@ only and no layout. Every figure that rests on them is an estimate.
        routing to the macros and their M7 stripes rest.
    * - Static drop
      - The macro power above and the assumed bump array.
+   * - Decap capacitance
+     - The gate-oxide capacitance of the kit decap cells' channels, from the
+       kit GDS and TT model cards, without overlap or fringe capacitance.
 
 
 Not checked
@@ -657,3 +719,7 @@ only in part:
 * No check of the project covers electromigration, dynamic drop or crosstalk
   noise.
 * No test patterns were generated. Only the chains' shift was simulated.
+* Decap has no view, so its leakage is in no power figure and its capacitance
+  is an estimate. No dynamic drop was run with or without it.
+* No metal-only change has been made on the spares, and the timing of a spare
+  joined to the design was not checked.

@@ -561,7 +561,18 @@ against two or more buffers, and three times a buffer's area, so a hop that
 one buffer mends keeps its buffer. The latches feed scan inputs alone. The
 shift mode times them: the launching flop into the latch on one clock net,
 and the latch into the capturing flop over half a period. Sign-off lists them
-by name as the design's only latches (the layout of run r023 holds 153).
+by name as the design's only latches (the layout of run r026 holds 163).
+
+The spare flops (see Spare cells and decap) are on no chain. Their scan input,
+scan enable, data and clock are tied low with their group's tie cell, so they
+neither load scan_en nor join the shift, and the chains keep their lengths. A
+metal-only change that uses a spare flop moves its clock pin from the tie net to
+the nearest leaf net of the tree and its data pin to the new logic. To put the
+flop on a chain, the change cuts the hop between two neighbouring flops of one
+leaf net, joins the earlier flop's QN to the spare's SI and the spare's QN to the
+later flop's SI, and moves the spare's SE from the tie net to the scan_en net
+that feeds those flops. The chain then grows by one flop and inverts once more,
+which the test patterns must follow.
 
 scan_en drives the test pin of every clock gate, so every flop shifts whatever
 its gate's enable, and after the flow's flop swap it drives the scan enable of
@@ -757,6 +768,97 @@ two rails, which is as dense as the rail stacks allow (0.055 um from each strap
 to a stack). The drop measured on the routed layout is given in run r011.
 
 
+Spare cells and decap
+---------------------
+
+The layout carries groups of spare cells, so that a logic fault found after
+the base layers are made can be fixed by a change of the metal and via masks
+alone. A group holds what such a fix of this RTL most likely needs.
+
+.. list-table:: Content of one spare group
+   :header-rows: 1
+   :widths: 18 26 10 46
+
+   * - Name
+     - Cell
+     - Count
+     - Typical use
+   * - inv
+     - INVx2
+     - 2
+     - inverted enable or valid, inverted mux select
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - gated enable or valid
+   * - and2, or2
+     - AND2x2, OR2x2
+     - 1 each
+     - condition added to a handshake
+   * - aoi21, oai21
+     - AOI21x1, OAI21x1
+     - 1 each
+     - condition added to a handshake, in one stage
+   * - ao22
+     - AO22x1
+     - 2
+     - mux on a select, or the hold mux of a new register bit
+   * - xor2
+     - XOR2x1
+     - 1
+     - compare or parity bit
+   * - buf
+     - BUFx4
+     - 2
+     - repeater on a long new wire
+   * - flop
+     - SDFHx1
+     - 2
+     - extra register bit
+   * - tiehi, tielo
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - the group's own constants
+
+Every cell is LVT, the flavour of the design's flops. A metal-only change
+cannot change a cell's threshold voltage, because the implants are base layers,
+so a spare must be as fast as the logic that it joins. The group's leakage at
+LVT is about 20 nW at TT. The flops are the design's own scan flop.
+
+Each spare input is tied to its group's tie cells, the inputs of nor2, or2 and
+oai21 high and all others low, the flops' clock, data, scan input and scan
+enable among them. Every spare output is open. Instances are named
+spare_G_KIND_N, and the tie cells spare_G_tiehi and spare_G_tielo, where G is
+the group's number. No spare is on the clock tree or on a scan chain (see Scan).
+The gates, tie cells and tie nets are marked dont_touch, so no repair of the
+flow uses, resizes or removes them. The spare flops are left unmarked, because
+the tree builder stops on a marked flop. No repair reaches them, since their
+clock is tied and their output is open.
+
+The groups are placed after placement, in a stage of their own and ahead of the
+clock tree. Every site of the rows must lie within 21 um, centre to centre and
+Manhattan, of a group centre, which leaves 4 um for the spread of a group's
+cells and for later legalization below the 25 um that every placed cell must
+meet. The centres are picked greedily from points 2 um apart along the rows,
+each pick taking the most uncovered points, weighted by the placed cell density
+around them, so that dense logic is covered first. A pick that later picks
+cover entirely is dropped. The cells of a group take the free sites nearest its
+centre, so no placed cell moves. No centre stands in a pass-through fence or
+within 5 um of the halo of a macro edge that carries pins, where the fill bus
+reaches the banks. The channels' own cells are up to 70 um from the south strip,
+so the channels carry groups along their middle. The layout of run r025 has
+102 groups of 19 cells (1,938 cells, 238 um\ :sup:`2`).
+
+After routing, every free site of the rows is filled with the widest cell that
+fits, from the kit's decap cells (DECAPx10 down to DECAPx1, 22 to 4 sites)
+ahead of plain filler (2 and 1 sites), each in the flavour that matches its
+neighbours. Decap therefore stands in every gap of 4 sites or more, beside the
+cells that switch most (the leaves' multipliers, the tree's adders and the
+clock buffers) as much as anywhere else, and plain filler is left only in the
+narrower gaps. The kit's views give decap no capacitance. Chemung-SPGEMM
+integration notes, section Power, give the decap area with an estimate of its
+capacitance.
+
 Timing budget
 =============
 
@@ -832,10 +934,12 @@ buffers on the write buses. The tree builder would clock the macros on a tree of
 their own, so their clock pins are taken off before the tree is built. Each
 macro then gets a branch of its own, a chain of BUFx12f buffers one every 45 um
 from a net of the register tree or from the clock port, chosen so that the
-macro's clock leads its earliest driving register by 58 to 90 ps at FF. The
+macro's clock leads its earliest driving register by 65 to 90 ps at FF. The
 leads are measured again after the timing repair that follows the tree, and a
-macro that fell under 58 ps is tapped anew. The final stage prints each lead at
-FF on the extracted wires, and the flow stops if one is under 50 ps. The bank
+macro that fell under 65 ps is tapped anew. The final stage prints each lead at
+FF on the extracted wires, and the flow stops if one is under 50 ps. The lower
+bound leaves the routes 15 ps: with 58 ps, the C FIFO's lead fell from 59.7 ps
+after the tree to 50.2 ps after routing (runs r025, r026). The bank
 write and address paths give up that time and keep about 580 ps. A bank read has
 about 510 ps after the derated 240 ps clock-to-output, and the early clock adds
 about 80 ps to it.
@@ -916,41 +1020,42 @@ for each leaf.
    * - Total negative slack
      - 0 ps
 
-.. list-table:: Routed design at seven leaves (run r023, release 1.1)
+.. list-table:: Routed design at seven leaves (run r026, release 1.2)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Result
-   * - Cells after the clock tree and repair, without taps and fill
-     - 101,957 (93,956 after placement)
+   * - Cells after the clock tree and repair, without taps, decap and fill
+     - 103,727, 1,938 spares among them (95,894 after placement and the
+       spares)
    * - Cell area, macros, utilization
-     - 16,673 and 22,300 um\ :sup:`2`, 65.3%
+     - 16,915 (238 of spares) and 22,300 um\ :sup:`2`, 65.7%
    * - Worst setup and hold slack, extracted, both modes at SS, TT and FF
-     - +17.0 ps and +2.1 ps
+     - +9.6 ps and +3.2 ps
    * - SLVT share of cells
-     - 7.7%
+     - 6.0%
    * - Static drop, VDD and VSS
      - 1.38% and 1.59%
    * - Standard-cell power at full load, TT
-     - 28.279 mW
+     - 27.960 mW
 
-The routed design holds 4,979 hold buffers, 4.9% of its 101,957 standard cells
-and 411 um\ :sup:`2` of cell area (``make hold-count``, run r023). The clock
-tree stage inserted 3,511, the repair after global routing 1,388 and the eco
-stage 80. 349 pad scan hops between registers on two clock nets, 153 such hops
+The routed design holds 4,450 hold buffers, 4.3% of its 103,727 standard cells
+and 384 um\ :sup:`2` of cell area (``make hold-count``, run r026). The clock
+tree stage inserted 3,033, the repair after global routing 1,339 and the eco
+stage 78. 344 pad scan hops between registers on two clock nets, 163 such hops
 carry a lockup latch instead, and no hop inside one clock net needs padding.
-3,026 pad port paths, mostly the pass-through, B fill and A inputs, whose
-minimum input delay is 0. 1,362 pad paths from macro outputs, where the
+2,658 pad port paths, mostly the pass-through, B fill and A inputs, whose
+minimum input delay is 0. 1,140 pad paths from macro outputs, where the
 register files' read data miss hold at SS because their views are typical
-only, and 242 pad other register-to-register paths. Release 1.0 held 24,660
+only, and 308 pad other register-to-register paths. Release 1.0 held 24,660
 hold buffers, 18,277 of them on scan hops, because its chains were stitched by
 place before the tree (runs r015, r018); runs r019 to r023 record the change.
 
-At full load and TT the standard cells draw 28.3 mW (run r024), against the
+At full load and TT the standard cells draw 28.0 mW (run r026), against the
 plan's estimate of about 55 mW of dynamic power and under 1 mW of leakage. The
 macros' typical-only views give about 60 mW, and sign-off adds 1.5 mW for each
-of the 16 memory macros, 116.6 mW in all (run r024). The static IR drop limit of 2.5% is 17.5 mV per rail,
+of the 16 memory macros, 116.1 mW in all (run r026). The static IR drop limit of 2.5% is 17.5 mV per rail,
 and the grid that meets it is described under Power grid. Standard-cell power at
 idle may be at most 15% of full load, which is close to the ungated clock trunk
 plus leakage, so gates sit high in the tree and the trunk is watched from the

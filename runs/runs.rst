@@ -268,3 +268,23 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - 38,973 (cells 16,673, macros 22,300)
      - r024_release_1_1.rst
+   * - r025
+     - 7
+     - spare groups and decap fill, routed, sign-off slack, electrical and structure
+     - +34.6 at sign-off, all modes and corners
+     - 0
+     - +1.65 at sign-off
+     - not kept
+     - 0
+     - 39,202 (cells 16,902, macros 22,300)
+     - r025_spare_groups.rst
+   * - r026
+     - 7
+     - macro taps from 65 ps, whole sign-off, SIGNOFF PASS, recorded
+     - +9.6 at sign-off, all modes and corners
+     - 0
+     - +3.2 at sign-off
+     - 0 edges short of tracks after repair
+     - 0
+     - 39,215 (cells 16,915, macros 22,300)
+     - r026_macro_tap_window.rst

@@ -19,16 +19,16 @@ spgemm,bench_root_rate_pct,98
 spgemm,bench_thru_latency_cycles,3
 spgemm,bench_workload_end_ns,32396
 spgemm,bench_workload_start_ns,403
-spgemm,cell_area_um2,16672.7
+spgemm,cell_area_um2,16914.5
 spgemm,core_area_um2,59680.6
 spgemm,die_area_um2,61853.4
 spgemm,excepted_endpoints,964
 spgemm,exceptions,17
-spgemm,hold_slack_ns,0.002107
+spgemm,hold_slack_ns,0.003177
 spgemm,max_delays_ns,0.833
 spgemm,period_ns,0.833
-spgemm,power_mw,116.555
-spgemm,setup_slack_ns,0.016955
+spgemm,power_mw,116.09
+spgemm,setup_slack_ns,0.009571
 spgemm,synth_cells,83145
-spgemm,timed_endpoints,148640
-spgemm,wire_length_um,1.0378e+06
+spgemm,timed_endpoints,148660
+spgemm,wire_length_um,1.03073e+06
