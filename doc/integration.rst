@@ -6,7 +6,7 @@ Chemung-SPGEMM is delivered as one flat ASAP7 hard macro, one for each of the
 accelerator's engines. It takes A rows from an A source, fetches B rows from a
 fetch unit, sends C rows to a C sink, is configured over APB4 and carries the
 west neighbour's result bus through to the east. The die is 303.426 x
-203.850 um, and the block is signed off at 1.2 GHz (run r024, release 1.1). The ports,
+203.850 um, and the block is signed off at 1.2 GHz (run r027, release 1.2). The ports,
 protocols and registers are specified in Chemung-SPGEMM interface, and the
 design and its budgets in Chemung-SPGEMM specification.
 
@@ -102,9 +102,9 @@ places the block and routes registers to block pins on both pin layers of every
 edge, and holds every line of the pin order to the LEF. It then reads each
 Liberty view into the timer in a top carrying the block's ports and compares
 setup, hold and clock to output with the block's own extracted timing at the
-same corner, failing beyond 5 ps. Runs r016, r018 and r024 give the results.
+same corner, failing beyond 5 ps. Runs r016, r018, r024 and r027 give the results.
 
-.. list-table:: Read-back of the signed-off layout (run r024)
+.. list-table:: Read-back of the signed-off layout (run r027)
    :header-rows: 1
    :widths: 50 50
 
@@ -115,7 +115,7 @@ same corner, failing beyond 5 ps. Runs r016, r018 and r024 give the results.
    * - Top routed to the block's pins
      - 19 nets, 0 markers
    * - Largest difference of a Liberty view from the block
-     - under 0.8 ps at SS, TT and FF (limit 5 ps)
+     - 1.02 ps at most at SS, TT and FF (limit 5 ps)
 
 
 Clocks
@@ -697,13 +697,13 @@ only and no layout. Every figure that rests on them is an estimate.
 Not checked
 ===========
 
-The block signs off whole under the release bars (run r024). These were not checked, or were checked
+The block signs off whole under the release bars (run r027). These were not checked, or were checked
 only in part:
 
 * Sign-off's antenna check gave not applicable, so the routed wires were not
   checked for antennas.
-* The GDS has 97,388 DRC markers in 17 rules that stock blocks break too,
-  and sign-off's deck ran on 131 of the die's 651 windows (run r024).
+* The GDS has 97,511 DRC markers in 17 rules that stock blocks break too,
+  and sign-off's deck ran on 131 of the die's 651 windows (run r027).
 * The memory macros have typical views only and no layout.
 * The bump array is assumed, not taken from the chip's bump map.
 * The Liberty views were compared with the block for one bit of each

@@ -288,3 +288,13 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - 39,215 (cells 16,915, macros 22,300)
      - r026_macro_tap_window.rst
+   * - r027
+     - 7
+     - release 1.2, clean checkout, make release, SIGNOFF PASS
+     - +9.6 at sign-off, all modes and corners
+     - 0
+     - +3.2 at sign-off
+     - 0 edges short of tracks after repair
+     - 0
+     - 39,215 (cells 16,915, macros 22,300)
+     - r027_release_1_2.rst

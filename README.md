@@ -9,84 +9,98 @@ block and a 512-bit pass-through bus for the neighbouring engine.
 
 ![routed layout](runs/routed.png)
 
-Release 1.1 signs off: `make release` from a clean checkout of commit 6733ba1 rebuilt the layout to GDS and
+Release 1.2 signs off: `make release` from a clean checkout of commit a3e938d rebuilt the layout to GDS and
 ran the whole sign-off command with its release bars in both modes at SS, TT and FF, which gave SIGNOFF PASS
-with the record check comparing against `runs/signoff.csv` (run r024). Every own check of the targets that
-the command does not measure passed in the same run, and `signoff/pending` is empty. Release 1.1 takes back
-the hold padding of the scan chains: 4,979 hold buffers against 24,660 in release 1.0. The RTL is frozen from
+with the record check comparing against `runs/signoff.csv` (run r027). Every own check of the targets that
+the command does not measure passed in the same run, and `signoff/pending` is empty. Release 1.2 adds 102
+groups of spare cells for metal-only changes and fills the free sites with decap. The RTL is frozen from
 commit ac1cde8, and the outline with it. Figures that rest on the memory macros' typical-only views and
-abstract power are estimates.
+abstract power, and the decap capacitance, are estimates.
 
 ## Targets and results
 
-Figures are from run r024, `make release` on commit 6733ba1 from a clean checkout, with LEAVES = 7, unless a
+Figures are from run r027, `make release` on commit a3e938d from a clean checkout, with LEAVES = 7, unless a
 row names another run. Later commits change documents only. The records are in `runs/`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 833 ps | met: worst setup slack +17.0 ps over both modes at SS, TT and FF, extracted; shift mode at SS +252.0 ps | r024 (sign-off slack) |
-| hold at SS, TT and FF, 8 ps uncertainty | met | met: worst hold slack +2.1 ps (FF, both modes) | r024 (sign-off slack) |
-| slew, capacitance, port buffers | Liberty and SDC limits | pass | r024 (sign-off electrical) |
-| routing on M1 to M7, supplies on M8 and M9 | no open, short or router marker | 0 router violations; sign-off routing passes | r024 |
-| DRC and LVS of the GDS | no class of error beyond a stock block's | pass (97,388 markers in 17 rules that stock blocks break too, deck on 131 of 651 windows) | r024 |
-| static IR drop per rail, each SRAM at 1.5 mW, from the bump points | at most 2.5% | VDD 1.38%, VSS 1.59% | r024 (sign-off ir) |
-| standard-cell power at idle, TT, pass-through quiet | at most 15% of full load | 10.6% (2.995 of 28.279 mW) | r024 (`make power`) |
-| standard-cell power with two leaves active | at most 45% of full load | 42.7% (12.062 of 28.279 mW) | r024 (`make power`) |
-| flops behind clock gates | at least 90% | 99.96% of 27,671 flops | r024 (`make check-layout`) |
-| SLVT share of cells | at most 32% | 7.68% of 101,957 cells | r024 (`make check-layout`) |
-| macro clock lead over its registers at FF (design review R12) | at least 50 ps | 64.7 ps at least | r024 (eco stage) |
-| pass-through latency | 4 cycles or fewer | 3 cycles | r024 (`make thru-latency`) |
-| pass-through pins on the west and east edges | bit i of thru_out at the height and layer of bit i of thru_in | 513 of 513 pairs, in bit order | r024 (pin order), floorplan check in CI |
-| control outputs after reset, four-state | never unknown | none unknown (RTL and synthesized netlist) | r024 (`make xcheck`, `make xcheck-synth`) |
-| scan chains | 16 chains shift | 16 of 16 pass, 27,671 flops and 153 lockup latches; chain checks fail on a cut chain | r024 (`make scan-sim`, `make chain-faults`) |
-| hold buffers (release 1.1) | scan class under 4,000 | 4,979 in all, 349 on scan hops (24,660 and 18,277 in release 1.0) | r024 (`make hold-count`) |
-| root rate, sustained workload | at least 85% | 98% | r024 (sign-off bench and goals) |
-| testbench, mutants, coverage | sign-off's bars | 16 of 16 bench items; 30 of 30 and 19 of 20 mutants; 99.7% of lines and branches | r024 |
-| equivalence with the RTL | proved | synthesized and routed netlists proved | r024 (`make equiv`, `make equiv-route`, sign-off equiv and rtl) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 833 ps | met: worst setup slack +9.6 ps over both modes at SS, TT and FF, extracted; shift mode at SS +298.3 ps | r027 (sign-off slack) |
+| hold at SS, TT and FF, 8 ps uncertainty | met | met: worst hold slack +3.2 ps (FF, both modes) | r027 (sign-off slack) |
+| slew, capacitance, port buffers | Liberty and SDC limits | pass | r027 (sign-off electrical) |
+| routing on M1 to M7, supplies on M8 and M9 | no open, short or router marker | 0 router violations; sign-off routing passes | r027 |
+| DRC and LVS of the GDS | no class of error beyond a stock block's | pass (97,511 markers in 17 rules that stock blocks break too, deck on 131 of 651 windows) | r027 |
+| static IR drop per rail, each SRAM at 1.5 mW, from the bump points | at most 2.5% | VDD 1.38%, VSS 1.59% | r027 (sign-off ir) |
+| standard-cell power at idle, TT, pass-through quiet | at most 15% of full load | 9.8% (2.741 of 27.960 mW), the spares' 2.2 uW of leakage among it | r027 (`make power`) |
+| standard-cell power with two leaves active | at most 45% of full load | 42.2% (11.788 of 27.960 mW) | r027 (`make power`) |
+| flops behind clock gates | at least 90% | 99.96% of 27,834 flops, the 204 spare flops apart | r027 (`make check-layout`) |
+| SLVT share of cells | at most 32% | 6.03% of 103,727 cells | r027 (`make check-layout`) |
+| macro clock lead over its registers at FF (design review R12) | at least 50 ps | 61.6 ps at least | r027 (eco stage) |
+| pass-through latency | 4 cycles or fewer | 3 cycles | r027 (`make thru-latency`) |
+| pass-through pins on the west and east edges | bit i of thru_out at the height and layer of bit i of thru_in | 513 of 513 pairs, in bit order | r027 (pin order), floorplan check in CI |
+| control outputs after reset, four-state | never unknown | none unknown (RTL and synthesized netlist) | r027 (`make xcheck`, `make xcheck-synth`) |
+| scan chains | 16 chains shift | 16 of 16 pass, 27,671 flops and 163 lockup latches, spare flops on none; chain checks fail on a cut chain | r027 (`make scan-sim`, `make chain-faults`) |
+| hold buffers (release 1.1) | scan class under 4,000 | 4,450 in all, 344 on scan hops (4,979 and 349 in release 1.1) | r027 (`make hold-count`) |
+| spare cells (release 1.2) | every placed cell within 25 um of a complete group | 102 groups of 19 LVT cells, the farthest cell 23.1 um from one; 1,938 cells and 238 um2, 1.87% of the cells and 1.41% of their area; the check fails with a group taken out | r027 (`make check-chains`, `make spare-faults`) |
+| decap (release 1.2) | in the free sites ahead of plain filler | 75,895 cells, 15,690 um2, 93.5% of the free sites; about 135 pF (estimate) | r027 (`make check-layout`, `make decap-estimate`) |
+| root rate, sustained workload | at least 85% | 98% | r027 (sign-off bench and goals) |
+| testbench, mutants, coverage | sign-off's bars | 16 of 16 bench items; 30 of 30 and 19 of 20 mutants; 99.7% of lines and branches | r027 |
+| equivalence with the RTL | proved | synthesized and routed netlists proved, the spares in the routed one | r027 (`make equiv`, `make equiv-route`, sign-off equiv and rtl) |
 | memory macros | 18 SRAM macros (at eight leaves) | 16 at LEAVES = 7: 14 bank SRAMs of 64x256, the A queue of 64x64 and the C FIFO of 128x64 | r001, r003 |
-| placed cells | about 85,000 | 93,956 placed (1,556 of them port buffers), 101,957 after the clock tree and hold repair (83,145 synthesized) | r024 |
-| outline, long side east-west | aspect 1.5, 62% starting utilization | die 303.43 x 203.85 um (61,853 um2, goal 61,800 to 61,900), core 299.11 x 199.53 um, aspect 1.50, 62.0% | r024 (sign-off goals), frozen at r012 |
-| hand-off views read back | LEF routes, Liberty matches the block | top routed to 19 pins with 0 markers; Liberty within 0.8 ps of the block at SS, TT and FF | r024 (`make handoff-readback`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed, both modes at SS, TT and FF | r024 |
+| placed cells | about 85,000 | 93,956 placed (1,556 of them port buffers) and 1,938 spares; 103,727 after the clock tree and hold repair (83,145 synthesized) | r027 |
+| outline, long side east-west | aspect 1.5, 62% starting utilization | die 303.43 x 203.85 um (61,853 um2, goal 61,800 to 61,900), core 299.11 x 199.53 um, aspect 1.50, 62.0% | r027 (sign-off goals), frozen at r012 |
+| hand-off views read back | LEF routes, Liberty matches the block | top routed to 19 pins with 0 markers; Liberty within 1.1 ps of the block at SS, TT and FF | r027 (`make handoff-readback`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed, both modes at SS, TT and FF | r027 |
 
 The statement's 18 SRAM macros are the count at eight leaves. LEAVES = 7 was set from the first synthesis and
 placement, as the leaf count whose placed design came nearest the planned 85,000 cells (runs r001 to r003),
 and each leaf has two bank SRAMs. The placed count stands above 85,000 because the read buffer of each leaf
 grew to three words after that choice (263 flops a leaf, run r004) and because every port has a buffer
-(1,556 cells). LEAVES was not changed for either. The hold buffers, 4,979 of the routed cells, are counted
-by class and stage in run r023.
+(1,556 cells). LEAVES was not changed for either. The hold buffers, 4,450 of the routed cells, are counted
+by class and stage in run r026, and the 1,938 spare cells are placed for metal-only changes (run r025).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 6733ba1 (run r024). It takes back the hold padding of the scan chains; the RTL, the
-outline, the constraints and every margin are as in release 1.0.
+Release 1.2 is commit a3e938d (run r027). It adds spare cells and decap; the RTL, the outline, the constraints
+and every margin are as in release 1.1.
 
-- The chains are stitched in the clock tree stage, on the tree's leaf nets and before any hold repair: the
-  flops of one leaf net stand in one run, and the runs go in windows from the latest clock to the earliest.
-  1,961 of 27,655 hops join two clock nets, against 17,045.
-- A hop between two nets that hold repair would pad with two buffers or more takes a lockup latch instead
-  (153 latches for 309 buffers), open while the clock is low and clocked from the launching net. The
-  specification's scan section and design review row C4 describe them.
-- Every hold repair pads only the ends that miss its margin (runs r021 and r022). Moving hold repair to the
-  global routes failed for want of room in the rows (run r020).
-- Hold buffers by class and stage, release 1.0 against 1.1: scan 18,277 and 349, functional 1,934 and 242,
-  macro 1,890 and 1,362, port 2,559 and 3,026; clock tree stage 15,589 and 3,511, after global routing
-  2,876 and 1,388, eco stage 6,195 and 80; in all 24,660 and 4,979.
-- Routed standard cells 120,822 and 101,957; standard-cell area 18,080 and 16,673 um2; standard-cell power
-  at full, partial and idle load 27.869, 11.604 and 2.542 mW and 28.279, 12.062 and 2.995 mW.
-- The worst setup path, thru_in_valid into the first pass-through clock gate, gained margin (+5.7 to
-  +17.0 ps at SS). Hold at FF came nearer its limit (+8.3 to +2.1 ps).
-- `make check-chains` and `make chain-faults` join the tests; the scan chain check follows chains through
-  latches and fails a net met twice in one chain.
+- A layout stage after placement places 102 groups of 19 LVT spare cells: two inverters, two NAND2, two
+  NOR2, an AND2, an OR2, an AOI21, an OAI21, two AO22, an XOR2, two BUFx4 and two of the design's scan flops,
+  with their own tie cells. Inputs are tied, outputs open, and no spare is on the clock tree or a chain. The
+  groups cover every site of the rows within 21 um, picked by weight of the placed cell density, and stay
+  out of the pass-through fences and the macros' pin edges (run r025). The specification's sections Scan and
+  Spare cells and decap, and design review row C5, describe them.
+- Decap fills every free gap of four sites or more, 93.5% of the free sites, and plain filler the rest.
+  The kit's views give it no capacitance; the integration notes give an estimate from its gate area,
+  135 pF, against 138 pC drawn per cycle at full load.
+- A macro's clock tap is now taken only from 65 ps of lead, since with 58 ps the routes left the C FIFO
+  0.2 ps above the 50 ps floor (run r026).
+- Release 1.1 against 1.2: setup +17.0 and +9.6 ps, hold +2.1 and +3.2 ps, least macro lead 64.7 and
+  61.6 ps; standard-cell power at full, partial and idle load 28.279, 12.062 and 2.995 mW and 27.960,
+  11.788 and 2.741 mW; hold buffers 4,979 and 4,450 (clock tree stage 3,511 and 3,033, after global
+  routing 1,388 and 1,339, eco stage 80 and 78); routed standard cells 101,957 and 103,727, 1,938 of them
+  spares; standard-cell area 16,673 and 16,915 um2, 238 of it spares.
+- The worst setup path now runs from b_req_ready through two hold buffers of the port class (88 ps).
+- `make spare-faults`, `make decap-estimate` and `make spare-map` join the flow; the floorplan check's spare
+  items run in CI on the placed and the routed layout.
+
+Release 1.1 is commit 6733ba1 (run r024). It took back the hold padding of the scan chains by stitching
+them on the clock tree's leaf nets, with lockup latches on hops that padding would take two buffers for:
+24,660 hold buffers in release 1.0 against 4,979.
 
 Release 1.0 is commit dc6ece8 (run r018). These remain open or rest on estimates:
 
 - Paths and power through the memory macros rest on their typical-only abstract views.
 - The bump array under the block is assumed; a real bump map needs `make power-sources` and a new drop run.
-- Hold at FF has 2.1 ps of margin, at a register behind the A input port.
-- The port class of hold buffers grew from 2,559 to 3,026. The pass-through, B fill and A inputs keep their
-  minimum input delay of 0; no driving block's views give another value yet.
-- The scan wire between flops grew from 39.5 to 73.3 mm, since the chains now follow clock nets.
+- Hold at FF has 3.2 ps of margin, on a scan hop of leaf 1.
+- The port class of hold buffers (2,658) pads port paths whose minimum input delay stays 0, since no
+  driving block's views give another value yet; two of its buffers lie on the worst setup path.
+- Decap has no view: its capacitance is an estimate and its leakage is in no power figure. No metal-only
+  change has been made on the spares yet, and their greedy placement is not the fewest groups.
+- Spare groups stand along the middle of the bank channels, where the fill bus runs on M5 and M7, since the
+  channels' own cells lie up to 70 um from any other standard-cell area; they keep 5 um from the macros'
+  pin edges and stay out of the pass-through fences.
+- The rtl check of sign-off leaves 538 of 87,774 compare points to random simulation.
+- The scan wire between flops grew from 39.5 to 73.3 mm in release 1.1, since the chains follow clock nets.
 - The DRC deck of sign-off samples 131 of the die's 651 windows, and the kit has no antenna rules.
 - Mutant 107 (a leaf's slot lookup stuck at 1) survives, argued unobservable in the specification.
 
@@ -123,16 +137,19 @@ equivalence tools that `tools/README.rst` lists. `build/` holds every result.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration test: model tests; sign-off's lock, design, bench, mutants and coverage checks; the four-state reset and pass-through latency checks; synthesis and its equivalence with the RTL; placement, `signoff run --early` and the floorplan check; the flow through detailed routing; sign-off's macros, grid and slack checks on the routed layout; equivalence of the routed netlist; the layout and scan-chain checks, the floorplan check's chain items on the routed layout, the scan-shift simulation, and the chain faults that these must fail on |
+| `make test` | the continuous-integration test: model tests; sign-off's lock, design, bench, mutants and coverage checks; the four-state reset and pass-through latency checks; synthesis and its equivalence with the RTL; placement, `signoff run --early` and the floorplan check; the flow through detailed routing; sign-off's macros, grid and slack checks on the routed layout; equivalence of the routed netlist; the layout and scan-chain checks, the floorplan check's chain and spare items on the routed layout, the scan-shift simulation, the chain faults that these must fail on, and the spare faults that the spare items must fail on |
 | `make synth` | synthesis to `build/synth/spgemm.v` |
-| `make place` | floorplan, scan-flop swap, macros, pins, power grid and placement in `build/pnr/` |
-| `make route` | clock tree with the scan chains stitched on its leaf nets, routing, the eco stage and the final DEF and netlist |
+| `make place` | floorplan, scan-flop swap, macros, pins, power grid, placement and the spare groups in `build/pnr/` |
+| `make route` | clock tree with the scan chains stitched on its leaf nets, routing, the eco stage with the decap and filler, and the final DEF and netlist |
 | `make gds` | the GDS, merged with the kit's cell layouts |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, the pin order `spgemm_pins.csv` and the power reports at idle, partial and full load |
 | `make handoff-readback` | reads the LEF back in the router with a small top and each Liberty view in the timer, against the block's own extracted timing (`build/handoff/readback.txt`) |
 | `make hold-count` | counts the routed layout's hold buffers by class of path and inserting stage |
 | `make check-chains` | the floorplan check on the routed layout, with its chain items |
 | `make chain-faults` | cuts one scan input of chain 3 in a copy of the routed layout and needs the scan chain check, the floorplan check and the scan-shift simulation each to fail on it |
+| `make spare-faults` | takes the spare group that alone reaches the most cells out of a copy of the routed layout and needs the floorplan check's reach item to fail on it |
+| `make spare-map` | draws the spare groups over the routed layout (`runs/spares.png`) |
+| `make decap-estimate` | estimates the decap capacitance from the kit cells' gate area, beside the charge per cycle of the recorded sign-off power |
 | `make power` | full-load, partial-load and idle power from gate-level activity of the routed netlist |
 | `make signoff` | the whole sign-off run, then every own check of the targets that sign-off does not measure, the hand-off views, their read-back and the hold count |
 | `make release` | `make signoff` with the sign-off command's release bars, under which no item may be open |
