@@ -540,13 +540,15 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x534701LL
-     - [31:16] 0x5347, [15:8] version 0x01, [7:0] LEAVES (LL)
+     - 0x5347VVLL
+     - [31:16] 0x5347, [15:8] version VV, [7:0] LEAVES (LL); VV is 0x01 for
+       the base revision and 0x02 for metal revision 0x02 (see Revisions)
    * - 0x004
      - CTRL
      - RW
      - 0x00000000
-     - [0] ENABLE
+     - [0] ENABLE, [1] FREEZE (version 0x02; in version 0x01 bit 1 reads 0
+       and ignores writes)
    * - 0x008
      - CLEAR
      - WO
@@ -608,6 +610,34 @@ Writing 1 to a bit with ``pstrb[0]`` high clears it, and writing 0 leaves it.
 
 The counters are 32 bits wide and wrap. Each counts one per event. Writes to
 them are ignored.
+
+CTRL.FREEZE
+~~~~~~~~~~~
+
+Version 0x02 only. A write to CTRL with ``pstrb[0]`` high sets ENABLE from
+``pwdata[0]`` and FREEZE from ``pwdata[1]``; a write with ``pstrb[0]`` low
+changes neither. CTRL reads ENABLE in bit 0 and FREEZE in bit 1. ``rst_n``
+clears FREEZE, as it clears ENABLE, and ``presetn`` alone keeps it.
+
+While FREEZE is 1, none of the five counters (ROWS_IN, ROWS_OUT, ELEMS_OUT,
+ERR_LONG_COUNT and ERR_STRAY_COUNT) counts, so that reads taken one after
+another give the values of one instant. Their events in that time are lost,
+not counted later. Writing CLEAR still sets every counter to 0 while FREEZE
+is 1, and they then stay 0 until FREEZE is cleared. Once FREEZE is 0 again
+each counter counts on from the value that it held. Nothing else changes:
+STATUS.BUSY counts every row, the ERR bits are set by their errors, and the
+data path and the A, B and C interfaces behave as in version 0x01.
+
+A write to CTRL reaches the core through the request handshake (see APB), so
+the new FREEZE takes effect at one clk edge between the rising pclk edge that
+starts the write's setup phase and the rising pclk edge at which its
+``pready`` is high. An event that takes place inside that window may be
+counted or not. Every event before the window is counted or not by the old
+value of FREEZE, and every event after the write completes (after the pclk
+edge with ``pready`` high) by the new value. Outside the window the outcome
+is exact. An event here is the transfer on the ports that the counter's row of
+the register table names: an A beat with ``a_in_last`` high, a C beat, an A row
+with more than LEAVES nonzeros, or a fill word taken with no open request.
 
 Resets
 ------

@@ -126,7 +126,11 @@ $(BUILD)/check-layout/passed: $(STAMPS)/check-layout
 	@grep -q '^check_layout: 0 failed' $(@D)/check_layout.log && ! grep -q '^FAIL' $(@D)/check_layout.log
 	@touch $@
 
-# hand-off views of the routed block
+# hand-off views of the routed block, from the layout that flow/metal_eco.mk
+# names when it is included ahead of this file
+HANDOFF_PNR_DIR ?= $(PNR_DIR)
+HANDOFF_NETLIST ?= $(ROUTED_NETLIST)
+HANDOFF_GDS ?= $(FINAL_GDS)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := constraints/$(TOP)_handoff.sdc
@@ -134,20 +138,20 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corn
 HANDOFF_PINS := $(HANDOFF_DIR)/$(TOP)_pins.csv
 HANDOFF_POWER := $(foreach load,idle partial full,$(HANDOFF_DIR)/$(TOP)_power_$(load).rpt)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef _func.sdc _shift.sdc) $(HANDOFF_LIBS) $(HANDOFF_PINS) $(HANDOFF_POWER)
-HANDOFF_RUN = RESULTS_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_FILE=$(HANDOFF_SDC) $(PNR_RUN) flow/handoff.tcl
+HANDOFF_RUN = RESULTS_DIR=$(HANDOFF_PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_FILE=$(HANDOFF_SDC) $(PNR_RUN) flow/handoff.tcl
 
 .PHONY: handoff
 
 handoff: $(HANDOFF_DIR)/checked
 
-$(STAMPS)/handoff: $(PNR_DIR)/eco.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/eco.odb flow/handoff.tcl flow/common.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_SDC) $(SDC_SHARED),$(PNR_VERSION) $(PNR_RUN) $(LIB_FILES_SS) $(LIB_FILES_TT) $(LIB_FILES_FF))
+$(STAMPS)/handoff: $(HANDOFF_PNR_DIR)/eco.odb FORCE
+	$(call content_stamp,$(HANDOFF_PNR_DIR)/eco.odb flow/handoff.tcl flow/common.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_SDC) $(SDC_SHARED),$(PNR_VERSION) $(PNR_RUN) $(LIB_FILES_SS) $(LIB_FILES_TT) $(LIB_FILES_FF))
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(ROUTED_NETLIST)
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -160,12 +164,12 @@ $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(STAMPS)/handoff $(HANDOFF_DIR)/$(TOP).spef
 	HANDOFF_STEP=shift $(HANDOFF_RUN) > $(HANDOFF_DIR)/shift.log 2>&1 || { tail -20 $(HANDOFF_DIR)/shift.log; exit 1; }
 
 # pin order for the west and east neighbours, from the routed layout
-$(STAMPS)/pin-order: $(PNR_DIR)/eco.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/eco.odb scripts/pin_order.tcl,$(PNR_VERSION) $(PNR_RUN))
+$(STAMPS)/pin-order: $(HANDOFF_PNR_DIR)/eco.odb FORCE
+	$(call content_stamp,$(HANDOFF_PNR_DIR)/eco.odb scripts/pin_order.tcl,$(PNR_VERSION) $(PNR_RUN))
 
 $(HANDOFF_PINS): $(STAMPS)/pin-order
 	@mkdir -p $(@D)
-	RESULTS_DIR=$(PNR_DIR) PIN_ORDER_FILE=$@ $(PNR_RUN) scripts/pin_order.tcl > $(HANDOFF_DIR)/pins.log 2>&1 || { tail -20 $(HANDOFF_DIR)/pins.log; exit 1; }
+	RESULTS_DIR=$(HANDOFF_PNR_DIR) PIN_ORDER_FILE=$@ $(PNR_RUN) scripts/pin_order.tcl > $(HANDOFF_DIR)/pins.log 2>&1 || { tail -20 $(HANDOFF_DIR)/pins.log; exit 1; }
 	@grep -h '^pin_order:' $(HANDOFF_DIR)/pins.log
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMPS)/handoff $(HANDOFF_DIR)/$(TOP).spef
@@ -197,9 +201,9 @@ $(HANDOFF_DIR)/checked: $(HANDOFF_VIEWS)
 # extracted timing at its corner.
 READBACK_DIR := $(HANDOFF_DIR)/readback
 READBACK_SCRIPTS := scripts/readback_lef.tcl scripts/readback_lef.v scripts/readback_timing.tcl scripts/readback_timing.v
-READBACK_INPUTS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .spef _func.sdc) $(HANDOFF_LIBS) $(HANDOFF_PINS) $(PNR_DIR)/eco.odb
+READBACK_INPUTS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .spef _func.sdc) $(HANDOFF_LIBS) $(HANDOFF_PINS) $(HANDOFF_PNR_DIR)/eco.odb
 READBACK_LEF_RUN = READBACK_DIR=$(READBACK_DIR) READBACK_LEF=$(HANDOFF_DIR)/$(TOP).lef READBACK_PINS=$(HANDOFF_PINS) $(PNR_RUN) scripts/readback_lef.tcl
-READBACK_TIMING_RUN = RESULTS_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(READBACK_DIR) $(PNR_RUN) scripts/readback_timing.tcl
+READBACK_TIMING_RUN = RESULTS_DIR=$(HANDOFF_PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(READBACK_DIR) $(PNR_RUN) scripts/readback_timing.tcl
 
 .PHONY: handoff-readback
 
