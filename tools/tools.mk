@@ -51,6 +51,10 @@ export OPENROAD_EXE := $(shell command -v $(PNR_TOOL))
 # slack in hand at ends that meet it.
 export PNR_HOLD_REPAIR_OPTIONS := -hold_missed_only
 
+# Commands of this layout tool that the metal-only ECO calls: the layer
+# range of single nets and trials that can be taken back.
+export ECO_TOOL_HOOKS := tools/eco_hooks.tcl
+
 # simulation
 SIM_TOOL := poppy
 export SIM_RUN = $(SIM_TOOL) sim
