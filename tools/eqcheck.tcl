@@ -1,8 +1,9 @@
 # Proves a netlist equal to the reference of the RTL. Arguments are pairs:
 # work, reference (folder of ref.v and its findings), netlist, stages, top,
 # clocks, constants (name value ..), outputs (left out of the comparison),
-# budget (seconds), threads, libraries.
-set options [dict create constants {} outputs {} threads 1 budget 3600]
+# budget (seconds), threads, libraries, renamed (source register and netlist
+# instance ..).
+set options [dict create constants {} outputs {} threads 1 budget 3600 renamed {}]
 set options [dict merge $options $argv]
 foreach key {work reference netlist stages top clocks libraries} {
   if {![dict exists $options $key]} {
@@ -26,6 +27,28 @@ if {[llength $outputs]} {
 if {[catch {exec cp -rl $stages [file join $work in stages]}]} {
   file delete -force [file join $work in stages]
   exec cp -r $stages [file join $work in stages]
+}
+
+# A register that a metal change puts on a spare flop keeps the name of the
+# spare, so its line of the ladder is pointed at that instance. The copy may
+# be a hard link, so the ladder is written anew rather than changed in place.
+if {[llength $renamed]} {
+  set ladder [file join $work in stages ladder.txt]
+  set channel [open $ladder r]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  foreach {source instance} $renamed {
+    set index [lsearch -exact [lmap line $lines {lindex [split $line \t] 0}] $source]
+    if {$index < 0} {
+      error "eqcheck.tcl: the ladder has no register $source"
+    }
+    lset lines $index [join [lreplace [split [lindex $lines $index] \t] 2 2 $instance] \t]
+    puts "renamed register: $source as $instance"
+  }
+  file delete $ladder
+  set channel [open $ladder w]
+  puts $channel [join $lines \n]
+  close $channel
 }
 
 # Where the reference holds x or undriven nets, or a case that it takes as
