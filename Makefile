@@ -25,7 +25,9 @@ export SHIFT_SDC_FILE := $(SDC_SHIFT)
 include tools/tools.mk
 export FLOW_THREADS := $(THREADS)
 -include flow/flow.mk
+-include flow/metal_eco.mk
 -include flow/route.mk
+-include flow/metal_eco_checks.mk
 
 # what the flow leaves, unless flow/flow.mk names it otherwise
 PNR_DIR ?= $(BUILD)/pnr
@@ -43,7 +45,8 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 # sign-off's checks of the routed layout that continuous integration runs
 ROUTE_SIGNOFF_CHECKS ?= macros,grid,slack
 TEST_STEPS ?= model signoff-ci xcheck thru-latency synth equiv $(PLACE_TARGET) early check-floorplan \
-  $(ROUTE_TARGET) signoff-route equiv-route check-layout scan-check check-chains scan-sim chain-faults spare-faults
+  $(ROUTE_TARGET) signoff-route equiv-route check-layout scan-check check-chains scan-sim chain-faults spare-faults \
+  eco-route eco-equiv-route eco-signoff-ci
 
 .PHONY: all synth equiv equiv-route sim early early-synth check-floorplan signoff signoff-run signoff-ci signoff-route model test tools-check clean FORCE
 .DELETE_ON_ERROR:
@@ -151,7 +154,7 @@ OWN_CHECKS ?= xcheck xcheck-synth thru-latency check-layout scan-check check-cha
 
 signoff:
 	@passed=0; failed=0; \
-	for step in signoff-run $(OWN_CHECKS); do \
+	for step in signoff-run $(OWN_CHECKS) eco-signoff-run $(ECO_OWN_CHECKS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
@@ -386,12 +389,14 @@ $(POWER_CELL_DIR)/done: $(POWER_KIT_MODELS) $(wildcard tb/cells/*.sv)
 	done
 	touch $@
 
-POWER_SOURCES = $(POWER_NETLIST) $(POWER_CELL_DIR)/*.v $(SIM_MODELS) tb/spgemm_tb_pkg.sv tb/spgemm_tb.sv tb/spgemm_power_tb.sv
+POWER_BENCH_DIR ?= tb
+POWER_BENCH := $(addprefix $(POWER_BENCH_DIR)/,spgemm_tb_pkg.sv spgemm_tb.sv spgemm_power_tb.sv)
+POWER_SOURCES = $(POWER_NETLIST) $(POWER_CELL_DIR)/*.v $(SIM_MODELS) $(POWER_BENCH)
 
 # The first run finds the load's window in the testbench's figures, and the
 # second dumps from the window's start. The dump is cut at the window's end,
 # and its last time stamp is the end, so that the window's length is exact.
-$(POWER_DIR)/%.vcd: $(POWER_NETLIST) $(POWER_CELL_DIR)/done $(SIM_MODELS) tb/spgemm_tb_pkg.sv tb/spgemm_tb.sv tb/spgemm_power_tb.sv
+$(POWER_DIR)/%.vcd: $(POWER_NETLIST) $(POWER_CELL_DIR)/done $(SIM_MODELS) $(POWER_BENCH)
 	@test -n "$(power_test_$*)" || { echo "FAIL no load named $*"; exit 1; }
 	@echo "power: $* load from test=$(power_test_$*) on $(POWER_NETLIST)"
 	@$(POWER_SIM_RUN) --top spgemm_tb $(POWER_SOURCES) $(call power_plusargs,$*) > $(@D)/$*.window.log 2>&1; \
@@ -436,6 +441,8 @@ hold-count:
 	@cat $(HOLD_DIR)/hold_count.rpt
 
 # the power reports of the hand-off
-$(HANDOFF_DIR)/$(TOP)_power_%.rpt: $(POWER_DIR)/passed
+HANDOFF_POWER_DIR ?= $(POWER_DIR)
+
+$(HANDOFF_DIR)/$(TOP)_power_%.rpt: $(HANDOFF_POWER_DIR)/passed
 	@mkdir -p $(@D)
-	cp $(POWER_DIR)/$*.rpt $@
+	cp $(HANDOFF_POWER_DIR)/$*.rpt $@

@@ -55,6 +55,12 @@ set rejoin {
   regs.response_data[9]$_DFF_P_/D      id_bit9/Y
 }
 
+# registers of the RTL that spares become, by the names of the list above,
+# for the equivalence proof
+set registers {
+  regs.freeze  freeze
+}
+
 # paths of the change to report: a label, the mode (shift frees scan_en)
 # and the pins or nets that they start at, end at or run through, with the
 # spares' pins written as NAME/PIN
@@ -84,6 +90,9 @@ set paths {
 set eco_layers M2-M5
 set eco_top_layer M5
 set eco_attempts 8
+
+# the layout tool's commands for the layers of single nets and for trials
+source $::env(ECO_TOOL_HOOKS)
 
 set ::clock_tree_built 1
 load_stage_corners eco
@@ -392,20 +401,20 @@ foreach {name kind pins} $use {
     set before [shapes_above $net $eco_top_layer]
     for {set attempt 1} {1} {incr attempt} {
       set spare [dict get [choose $refused $fixed] $name]
-      begin_trial
+      eco_trial_begin
       global_route -start_incremental
       set tie [join_pin [iterm_of $spare $pin] $net]
       global_route -end_incremental
       detailed_route -output_drc [file join $out_dir eco_drc.rpt] -verbose 1
       if {[shapes_above $net $eco_top_layer] eq $before} {
-        end_trial -keep
+        eco_trial_end 1
         puts "eco: $spare/$pin joins the clock net $source in attempt $attempt"
         dict set fixed $name $spare
         lappend done $name/$pin
         break
       }
       puts "eco: attempt $attempt to join $spare/$pin changed wires of $source above $eco_top_layer"
-      end_trial -undo
+      eco_trial_end 0
       if {$attempt >= $eco_attempts} {
         error "eco: after $attempt attempts the router still joins $name/$pin to $source from above $eco_top_layer"
       }
@@ -416,7 +425,7 @@ foreach {name kind pins} $use {
 
 for {set attempt 1} {1} {incr attempt} {
   set chosen [choose $refused $fixed]
-  begin_trial
+  eco_trial_begin
   global_route -start_incremental
   set touched [edit $chosen $done]
   set rerouted [lsort -unique [concat {*}[dict values $touched]]]
@@ -430,7 +439,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   puts "eco: attempt $attempt, [llength $rerouted] nets touched, [expr {[llength $rerouted] - [llength $held]}] with wires above $eco_top_layer keep their layers"
-  set_net_routing -layers $eco_layers [get_nets $held]
+  eco_route_layers [get_nets $held] $eco_layers
   global_route -end_incremental
   detailed_route -output_drc [file join $out_dir eco_drc.rpt] -verbose 1
 
@@ -442,7 +451,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   if {![llength $changed]} {
-    end_trial -keep
+    eco_trial_end 1
     break
   }
   set blamed {}
@@ -454,7 +463,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   puts "eco: attempt $attempt changed wires above $eco_top_layer on $changed, through the spares $blamed"
-  end_trial -undo
+  eco_trial_end 0
   if {$attempt >= $eco_attempts} {
     error "eco: after $attempt attempts the router still changes wires above $eco_top_layer on $changed"
   }
@@ -469,6 +478,11 @@ if {$markers > 0 || [llength $unrouted] > 0} {
   error "eco: the routed ECO has $markers router violations and nets without wires: $unrouted"
 }
 
+set channel [open [file join $out_dir registers.txt] w]
+foreach {register name} $registers {
+  puts $channel "$register [dict get $chosen $name]"
+}
+close $channel
 write_db [file join $out_dir eco.odb]
 write_def [file join $out_dir final.def]
 write_verilog -remove_cells [list $tap_master FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*] [file join $out_dir final.v]

@@ -53,9 +53,9 @@ ECO_RUN = RESULTS_DIR=$(PNR_DIR) ECO_RESULTS_DIR=$(ECO_PNR_DIR) $(PNR_RUN) $(ECO
 eco: $(ECO_DEF) $(ECO_GDS)
 
 $(STAMPS)/metal-eco: $(PNR_DIR)/eco.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/eco.odb $(ECO_SCRIPT) flow/settings.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHARED),$(PNR_VERSION) $(ECO_RUN) $(LIB_FILES_SS) $(LIB_FILES_FF))
+	$(call content_stamp,$(PNR_DIR)/eco.odb $(ECO_SCRIPT) $(ECO_TOOL_HOOKS) flow/settings.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHARED),$(PNR_VERSION) $(ECO_RUN) $(LIB_FILES_SS) $(LIB_FILES_FF))
 
-$(ECO_DEF) $(ECO_NETLIST) $(ECO_PNR_DIR)/eco.odb &: $(STAMPS)/metal-eco
+$(ECO_DEF) $(ECO_NETLIST) $(ECO_PNR_DIR)/eco.odb $(ECO_PNR_DIR)/registers.txt &: $(STAMPS)/metal-eco
 	@mkdir -p $(ECO_PNR_DIR)
 	$(ECO_RUN) > $(ECO_PNR_DIR)/metal_eco.log 2>&1 || { tail -30 $(ECO_PNR_DIR)/metal_eco.log; exit 1; }
 	@grep -h '^eco:' $(ECO_PNR_DIR)/metal_eco.log
@@ -160,3 +160,25 @@ $(ECO_DIR)/signoff/passed: $(STAMPS)/eco-signoff
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	@mkdir -p $(@D)
 	touch $@
+
+# sign-off's checks that continuous integration runs on the ECO: the frozen
+# check on its layout, and the patched testbench on the patched RTL
+ECO_CI_CHECKS ?= frozen,bench
+
+.PHONY: eco-route eco-signoff-ci
+
+eco-route: $(ECO_DEF)
+
+eco-signoff-ci: $(ECO_DIR)/signoff-ci/passed
+
+$(STAMPS)/eco-signoff-ci: $(ECO_DEF) $(ECO_SRC)/applied FORCE
+	$(call content_stamp,$(ECO_DEF) $(FINAL_DEF) $(ECO_RTL) $(SIM_MODELS) $(shell find $(ECO_SRC)/tb -type f 2>/dev/null | sort) $(ECO_DESIGN_JSON) $(ECO_SIGNOFF_FILES),$(ECO_CI_CHECKS) $(shell signoff --version 2>&1))
+
+$(ECO_DIR)/signoff-ci/passed: $(STAMPS)/eco-signoff-ci
+	rm -rf $(@D)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(ECO_CI_CHECKS) --out $(@D)
+	touch $@
+
+# the project's own checks of the ECO that sign-off does not make
+ECO_OWN_CHECKS ?= eco-sim eco-xcheck eco-xcheck-netlist eco-equiv eco-equiv-route eco-scan-check eco-check-chains \
+  eco-scan-sim eco-chain-faults eco-spares eco-power

@@ -298,3 +298,13 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - 39,215 (cells 16,915, macros 22,300)
      - r027_release_1_2.rst
+   * - r028
+     - 7
+     - metal revision 0x02 as an ECO on r027's database, routed, frozen check
+     - not timed at sign-off; new paths +345.0 or more, flow estimate
+     - 0
+     - new paths +15.4 or more, flow estimate
+     - 0 (incremental)
+     - 0
+     - 39,215 (cells 16,915, macros 22,300), unchanged
+     - r028_eco_routing.rst

@@ -512,7 +512,7 @@ if {$looped == [llength $flops] && !$want_chains} {
 # spares: every group complete and idle, and one in reach of every placed cell
 set want_spares [expr {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES)}]
 if {!$want_spares} {
-  puts [format "%s %-12s %s" SKIP spares "not checked before placement, where the flow has placed no spares yet"]
+  puts [format "%s %-12s %s" SKIP spares "not asked for: before placement the flow has placed no spares, and after a metal-only change some are used"]
 } else {
   set expected [dict create tiehi 1 tielo 1]
   foreach {kind master count} $spare_group {

@@ -65,6 +65,7 @@ set touched [lsort -integer -unique [lmap inst $used {regexp $spare_pattern [$in
 # placed cells beyond the reach of every complete group
 set reach [expr {$spare_reach * $dbu}]
 set beyond {}
+set beyond_logic {}
 set checked 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -85,12 +86,16 @@ foreach inst [$block getInsts] {
   incr checked
   if {$nearest eq {} || $nearest > $reach} {
     lappend beyond [$inst getName]
+    if {![regexp {^(FILLER|DECAP|TAP)} [[$inst getMaster] getName]]} {
+      lappend beyond_logic [$inst getName]
+    }
   }
 }
 puts $report ""
 puts $report "[llength $used] spare cells used in groups [join $touched {, }]"
 puts $report "[llength $complete] of [dict size $groups] groups complete"
-puts $report [format "%d of %d placed cells beyond %.0f um of a complete group%s" [llength $beyond] $checked $spare_reach \
-  [expr {[llength $beyond] ? ", among them [lrange $beyond 0 4]" : ""}]]
+puts $report [format "%d of %d placed cells beyond %.0f um of a complete group, %d of them neither fill, decap nor tap%s" \
+  [llength $beyond] $checked $spare_reach [llength $beyond_logic] \
+  [expr {[llength $beyond_logic] ? ", among them [lrange $beyond_logic 0 4]" : ""}]]
 close $report
-puts "spare use: [llength $used] cells in [llength $touched] groups, [llength $complete] complete groups left, [llength $beyond] of $checked cells beyond reach"
+puts "spare use: [llength $used] cells in [llength $touched] groups, [llength $complete] complete groups left, [llength $beyond] of $checked cells beyond reach, [llength $beyond_logic] of them logic"
