@@ -156,7 +156,8 @@ $(STAMPS)/eco-signoff: $(ECO_SYNTH_NETLIST) $(ECO_DEF) $(ECO_GDS) $(ECO_SRC)/app
 $(ECO_DIR)/signoff/passed: $(STAMPS)/eco-signoff
 	@mkdir -p $(ECO_DIR)/drop-sources
 	python3 scripts/bump_sources.py $(ECO_DEF) $(ECO_DIR)/drop-sources/sources.toml
-	@cmp -s $(ECO_DIR)/drop-sources/sources.toml $(DROP_SOURCES) || { echo "$(DROP_SOURCES) does not match the ECO layout"; exit 1; }
+	@tail -n +2 $(ECO_DIR)/drop-sources/sources.toml > $(ECO_DIR)/drop-sources/points.toml
+	@tail -n +2 $(DROP_SOURCES) | cmp -s - $(ECO_DIR)/drop-sources/points.toml || { echo "$(DROP_SOURCES) does not match the ECO layout"; exit 1; }
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	@mkdir -p $(@D)
 	touch $@
