@@ -86,3 +86,25 @@ keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "cl
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["spare_*_flop_*"]
 reason = "the FREEZE register is a spare flop, which the ECO clocks from the leaf net of the control registers: a new sink of the clock tree, whose cells and places stay as they are"
+
+# A metal-only change adds, removes, resizes and moves no cell; the rerouted
+# nets are recorded.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
