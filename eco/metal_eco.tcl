@@ -175,6 +175,40 @@ proc shapes_above {net layer_name} {
   return [lsort -unique $found]
 }
 
+# every wire and via of a net, each with the layers that it lies on
+proc net_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set found {}
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      set layers [lsort -unique [lmap box [$via getBoxes] {[$box getTechLayer] getName}]]
+    } else {
+      set layers [[$shape getTechLayer] getName]
+    }
+    lappend found [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return [lsort -unique $found]
+}
+
+# The wires of each net as they were before the ECO first touched it, to name
+# the layers that changed.
+set original [dict create]
+proc remember {names} {
+  foreach name $names {
+    if {![dict exists $::original $name]} {
+      set net [$::block findNet $name]
+      dict set ::original $name [expr {$net eq "NULL" ? {} : [net_shapes $net]}]
+    }
+  }
+}
+
 # idle spares by kind
 set idle [dict create]
 foreach inst [$block getInsts] {
@@ -398,6 +432,7 @@ foreach {name kind pins} $use {
       continue
     }
     set net [$block findNet $source]
+    remember [list $source]
     set before [shapes_above $net $eco_top_layer]
     for {set attempt 1} {1} {incr attempt} {
       set spare [dict get [choose $refused $fixed] $name]
@@ -429,6 +464,7 @@ for {set attempt 1} {1} {incr attempt} {
   global_route -start_incremental
   set touched [edit $chosen $done]
   set rerouted [lsort -unique [concat {*}[dict values $touched]]]
+  remember $rerouted
   set before [dict create]
   set held {}
   foreach name $rerouted {
@@ -470,6 +506,20 @@ for {set attempt 1} {1} {incr attempt} {
   lappend refused {*}$blamed
 }
 puts "eco: [llength $rerouted] nets rerouted in attempt $attempt: $rerouted"
+# layers on which the wires of the touched nets changed
+set changed_layers {}
+dict for {name shapes} $original {
+  set net [$block findNet $name]
+  set now [expr {$net eq "NULL" ? {} : [net_shapes $net]}]
+  foreach shape [concat [lmap shape $shapes {expr {$shape in $now ? [continue] : $shape}}] \
+                   [lmap shape $now {expr {$shape in $shapes ? [continue] : $shape}}]] {
+    lappend changed_layers {*}[lindex $shape 0]
+  }
+}
+set tech_layers [lmap layer [[ord::get_db_tech] getLayers] {$layer getName}]
+set changed_layers [lsort -command {apply {{a b} {expr {[lsearch $::tech_layers $a] - [lsearch $::tech_layers $b]}}}} [lsort -unique $changed_layers]]
+puts "eco: wires of [dict size $original] nets touched, changed on the layers $changed_layers"
+
 # router markers and nets left without wires stop the ECO
 set markers [llength [lsearch -all [split [read [set channel [open [file join $out_dir eco_drc.rpt]]]][close $channel] "\n"] "*violation type:*"]]
 set unrouted [lmap name $rerouted {expr {[[$block findNet $name] getWire] eq "NULL" ? $name : [continue]}}]

@@ -182,4 +182,35 @@ $(ECO_DIR)/signoff-ci/passed: $(STAMPS)/eco-signoff-ci
 
 # the project's own checks of the ECO that sign-off does not make
 ECO_OWN_CHECKS ?= eco-sim eco-xcheck eco-xcheck-netlist eco-equiv eco-equiv-route eco-scan-check eco-check-chains \
-  eco-scan-sim eco-chain-faults eco-spares eco-power
+  eco-scan-sim eco-chain-faults eco-spares eco-check-layout eco-power
+
+# where the used spares stand: the whole layout, and the register block's
+# corner (x 190 to 260 um, y 0 to 50 um) at three times the scale
+ECO_SPARE_PICTURE := $(ECO_DIR)/spares.png
+ECO_SPARE_CORNER := $(ECO_DIR)/spares_registers.png
+
+.PHONY: eco-spare-map
+
+eco-spare-map: $(ECO_SPARE_PICTURE) $(ECO_SPARE_CORNER)
+
+$(ECO_SPARE_PICTURE) $(ECO_SPARE_CORNER) &: $(ECO_DEF) scripts/spare_map.py
+	python3 scripts/spare_map.py $(ECO_DEF) "$(ADDITIONAL_LEFS)" $(ECO_DIR)/spares.ppm
+	convert $(ECO_DIR)/spares.ppm -resize 800x -strip -colors 64 $(ECO_SPARE_PICTURE)
+	convert $(ECO_DIR)/spares.ppm -crop 280x200+760+616 +repage -scale 300% -strip -colors 64 $(ECO_SPARE_CORNER)
+
+# the layout targets that sign-off does not hold as limits, on the ECO layout
+ECO_LAYOUT_CHECK_RUN = CHECK_DEF=$(ECO_DEF) $(PNR_RUN) scripts/check_layout.tcl
+
+.PHONY: eco-check-layout
+
+eco-check-layout: $(ECO_DIR)/check-layout/passed
+
+$(STAMPS)/eco-check-layout: $(ECO_DEF) FORCE
+	$(call content_stamp,$(ECO_DEF) scripts/check_layout.tcl flow/settings.tcl $(wildcard constraints/*),$(ECO_LAYOUT_CHECK_RUN))
+
+$(ECO_DIR)/check-layout/passed: $(STAMPS)/eco-check-layout
+	@mkdir -p $(@D)
+	$(ECO_LAYOUT_CHECK_RUN) > $(@D)/check_layout.log 2>&1 || { grep -h '^PASS\|^FAIL\|^NOTE\|^check_layout' $(@D)/check_layout.log || tail -20 $(@D)/check_layout.log; exit 1; }
+	@grep -h '^PASS\|^FAIL\|^NOTE\|^check_layout' $(@D)/check_layout.log
+	@grep -q '^check_layout: 0 failed' $(@D)/check_layout.log && ! grep -q '^FAIL' $(@D)/check_layout.log
+	@touch $@

@@ -1,5 +1,5 @@
 # spare groups of a DEF as a PPM image: standard cells grey, macros green,
-# spare cells red, group centres blue
+# spare cells red, spares wired into the design yellow, group centres blue
 import re
 import sys
 from collections import defaultdict
@@ -31,6 +31,13 @@ start = text.find("\nCOMPONENTS")
 if start < 0:
     sys.exit("spare map: no COMPONENTS in " + def_file)
 components = text[start:text.index("END COMPONENTS")]
+
+# spares on any net but their group's tie nets
+nets = text[text.index("\nNETS"):text.index("END NETS")]
+used = set()
+for net, pins in re.findall(r"^\s*- (\S+)((?: \( \S+ \S+ \))+)", nets, re.M):
+    if not re.match(r"spare_\d+_(hi|lo)$", net):
+        used.update(name for name, pin in re.findall(r"\( (\S+) (\S+) \)", pins) if re.match(r"spare_\d+_", name))
 groups = defaultdict(list)
 for name, master, x, y in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components):
     column = int(int(x) / dbu * scale)
@@ -42,7 +49,7 @@ for name, master, x, y in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (
                 image[r][c] = (60, 120, 60)
     elif re.match(r"spare_\d+_", name):
         groups[name.split("_")[1]].append((int(x), int(y)))
-        paint(column, row, (255, 40, 40), 1)
+        paint(column, row, (255, 220, 0) if name in used else (255, 40, 40), 2 if name in used else 1)
     elif not re.match(r"(FILLER|DECAP|TAPCELL)", master):
         if image[row][column] == (0, 0, 0):
             paint(column, row, (150, 150, 150))
@@ -57,4 +64,4 @@ with open(out_file, "wb") as stream:
     stream.write(b"P6 %d %d 255\n" % (width, height))
     for row in reversed(image):
         stream.write(bytes(value for pixel in row for value in pixel))
-print(f"spare map: {len(groups)} groups of {def_file} in {out_file}")
+print(f"spare map: {len(groups)} groups of {def_file} in {out_file}, {len(used)} spares wired into the design")
