@@ -16,6 +16,10 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 # are not listed stay on their tie net, and outputs that are not listed drive
 # a new net of their own.
 #
+# The term paddr[3:2] != 0 of the ID read comes from a NAND2xp33 whose slew
+# at SS went 4.6 ps over the limit with the two ID spares on it (run r029), so
+# a spare buffer next to that gate drives them.
+#
 # Each counter's clock gate enable is taken over at its driver: the driver
 # moves to a new net that feeds an AND gate, whose output drives the enable
 # net as it was routed. The enable of ERR_STRAY_COUNT crosses the block on M5
@@ -37,9 +41,10 @@ set use {
   long_rows    and2  {A +long_rows_event  B counting/Y  Y @regs.long_gate.gate/ENA}
   ctrl_select  nor2  {A {@regs.enable$_DFFE_PP_/D < A3 < B < D}  B {@regs.enable$_DFFE_PP_/D < A3 < B < B}}
   ctrl_bit1    ao22  {A1 ctrl_select/Y  A2 frozen/Y  B1 @regs.response_data[1]$_DFF_P_/D  B2 high}
-  id_bit8      ao22  {A1 {@regs.response_data[0]$_DFF_P_/D < B < B3}  A2 @regs.response_data[8]$_DFF_P_/D
+  address_low  buf   {A {@regs.response_data[0]$_DFF_P_/D < B < B3}}
+  id_bit8      ao22  {A1 address_low/Y  A2 @regs.response_data[8]$_DFF_P_/D
                       B1 {@regs.response_data[0]$_DFF_P_/D < B < A1}  B2 @regs.response_data[8]$_DFF_P_/D}
-  id_select    nor2  {A {@regs.response_data[0]$_DFF_P_/D < B < B3}  B {@regs.response_data[0]$_DFF_P_/D < B < A1}}
+  id_select    nor2  {A address_low/Y  B {@regs.response_data[0]$_DFF_P_/D < B < A1}}
   id_bit9      or2   {A @regs.response_data[9]$_DFF_P_/D  B id_select/Y}
 }
 
@@ -528,6 +533,18 @@ if {$markers > 0 || [llength $unrouted] > 0} {
   error "eco: the routed ECO has $markers router violations and nets without wires: $unrouted"
 }
 
+set channel [open [file join $out_dir paths.txt] w]
+foreach {label mode words} $paths {
+  set resolved {}
+  foreach {option text} $words {
+    if {[regexp {^(\w+)/(\w+)$} $text -> name pin] && [dict exists $chosen $name]} {
+      set text [dict get $chosen $name]/$pin
+    }
+    lappend resolved $option $text
+  }
+  puts $channel [join [list $label $mode $resolved] \t]
+}
+close $channel
 set channel [open [file join $out_dir registers.txt] w]
 foreach {register name} $registers {
   puts $channel "$register [dict get $chosen $name]"
@@ -541,6 +558,25 @@ write_verilog -remove_cells [list $tap_master FILLER*_ASAP7_75t_* DECAP*_ASAP7_7
 set rules [file join $platform_dir rcx_patterns.rules]
 define_process_corner -ext_model_index 0 $rules
 extract_parasitics -ext_model_file $rules
+
+# Slew on every pin of the touched nets at SS, against the Liberty limit less
+# the flow's margin, as the repairs of the flow hold it.
+set slew_limit [expr {[sta::max_slew_check_limit] * (1.0 - $slew_margin / 100.0)}]
+set worst_slew 0.0
+set worst_pin {}
+foreach name [dict keys $original] {
+  foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+puts [format "eco: worst slew on the touched nets %.1f ps at %s, limit %.1f ps" $worst_slew $worst_pin $slew_limit]
+if {$worst_slew > $slew_limit} {
+  error "eco: slew of $worst_slew ps at $worst_pin is over $slew_limit ps"
+}
 
 proc path_pins {chosen text} {
   if {[regexp {^(\w+)/(\w+)$} $text -> name pin] && [dict exists $chosen $name]} {

@@ -55,7 +55,7 @@ eco: $(ECO_DEF) $(ECO_GDS)
 $(STAMPS)/metal-eco: $(PNR_DIR)/eco.odb FORCE
 	$(call content_stamp,$(PNR_DIR)/eco.odb $(ECO_SCRIPT) $(ECO_TOOL_HOOKS) flow/settings.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHARED),$(PNR_VERSION) $(ECO_RUN) $(LIB_FILES_SS) $(LIB_FILES_FF))
 
-$(ECO_DEF) $(ECO_NETLIST) $(ECO_PNR_DIR)/eco.odb $(ECO_PNR_DIR)/registers.txt &: $(STAMPS)/metal-eco
+$(ECO_DEF) $(ECO_NETLIST) $(ECO_PNR_DIR)/eco.odb $(ECO_PNR_DIR)/registers.txt $(ECO_PNR_DIR)/paths.txt &: $(STAMPS)/metal-eco
 	@mkdir -p $(ECO_PNR_DIR)
 	$(ECO_RUN) > $(ECO_PNR_DIR)/metal_eco.log 2>&1 || { tail -30 $(ECO_PNR_DIR)/metal_eco.log; exit 1; }
 	@grep -h '^eco:' $(ECO_PNR_DIR)/metal_eco.log
@@ -182,7 +182,7 @@ $(ECO_DIR)/signoff-ci/passed: $(STAMPS)/eco-signoff-ci
 
 # the project's own checks of the ECO that sign-off does not make
 ECO_OWN_CHECKS ?= eco-sim eco-xcheck eco-xcheck-netlist eco-equiv eco-equiv-route eco-scan-check eco-check-chains \
-  eco-scan-sim eco-chain-faults eco-spares eco-check-layout eco-power
+  eco-scan-sim eco-chain-faults eco-spares eco-check-layout eco-power eco-paths
 
 # where the used spares stand: the whole layout, and the register block's
 # corner (x 190 to 260 um, y 0 to 50 um) at three times the scale
@@ -214,3 +214,28 @@ $(ECO_DIR)/check-layout/passed: $(STAMPS)/eco-check-layout
 	@grep -h '^PASS\|^FAIL\|^NOTE\|^check_layout' $(@D)/check_layout.log
 	@grep -q '^check_layout: 0 failed' $(@D)/check_layout.log && ! grep -q '^FAIL' $(@D)/check_layout.log
 	@touch $@
+
+# the new paths' slack on the parasitics of the ECO's sign-off run: setup at
+# SS and hold at FF, in the functional and the shift mode, a session each
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco
+ECO_PATHS_RUN = PATHS_NETLIST=$(ECO_NETLIST) PATHS_LIST=$(ECO_PNR_DIR)/paths.txt $(PNR_RUN) scripts/eco_paths.tcl
+
+.PHONY: eco-paths
+
+eco-paths: $(ECO_DIR)/paths/paths.txt
+
+$(STAMPS)/eco-paths: $(ECO_DIR)/signoff/passed FORCE
+	$(call content_stamp,$(ECO_NETLIST) $(ECO_PNR_DIR)/paths.txt $(ECO_SIGNOFF_DIR)/parasitics/SS.spef $(ECO_SIGNOFF_DIR)/parasitics/FF.spef $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED) scripts/eco_paths.tcl,$(PNR_VERSION) $(ECO_PATHS_RUN))
+
+$(ECO_DIR)/paths/paths.txt: $(STAMPS)/eco-paths
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  sdc=$$([ $$mode = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT)); \
+	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SDC=$$sdc PATHS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$corner.spef \
+	    $(ECO_PATHS_RUN) > $(@D)/$${mode}_$$corner.log 2>&1 || { tail -5 $(@D)/$${mode}_$$corner.log; status=1; }; \
+	done; done; test $$status -eq 0
+	grep -h '^eco path:' $(@D)/*.log | sort -k3 > $@.tmp
+	@test -s $@.tmp || { echo "eco paths: no path reported"; exit 1; }
+	@cat $@.tmp
+	@mv $@.tmp $@
