@@ -4,7 +4,7 @@ Chemung-SPGEMM design review
 
 The table keeps the findings of the Chemung-SPGEMM design review (R1 to R12) and
 of the second review of the plan (S1 to S4), and the findings of the review of
-the signed-off layouts and their releases (C1 to C5). Each row gives the failing case, its
+the signed-off layouts and their releases (C1 to C6). Each row gives the failing case, its
 severity, the fix now in the design or the reason for none, and the test or run
 that covers it. Tests are runs of the top-level testbench, named by their
 ``test`` argument, and runs of the flow are named by their records. A finding
@@ -274,3 +274,29 @@ stays open until its test or run exists and passes, and is then closed.
        spares; ``make power`` (spare leakage); sign-off's lvs and drc on the
        GDS with decap; runs r025 and r026
      - Closed
+   * - C6
+     - Release 1.3 makes metal revision 0x02 on the spares of release 1.2.
+       FREEZE is a new sink of the control register's clock leaf and could
+       load or skew it; the chain that takes it grows by one flop and one
+       inversion, which a pattern tool or the scan checks could miss; the new
+       wires could break hold; the gated enables of the five counter clock
+       gates could miss setup or stop other clocks; the netlist edit could
+       differ from the patched RTL; FREEZE could power up or reset unknown;
+       the used groups leave cells beyond reach of a complete group; the
+       reroute could move base layers or masks above M5.
+     - Medium
+     - The ECO joins FREEZE to the leaf net of ENABLE and splices it into the
+       hop between regs.error_flags[3] and regs.acknowledge on that net. The
+       reroute keeps to M2 to M5 and refuses a spare whose routing would
+       change a wire above M5. The integration notes give chain 6's new length
+       and polarity, and the specification gives the groups left.
+     - Sign-off of the ECO configuration (frozen with base layers, placement
+       and layers V5 to Pad held; clock_tree with the one new sink excepted;
+       slack and clocks in every mode and corner; equiv against the patched
+       synthesis and rtl against the patched RTL); ``make eco-equiv-route``;
+       ``make eco-xcheck`` and ``make eco-xcheck-netlist``;
+       ``make eco-scan-check``, ``make eco-check-chains``,
+       ``make eco-scan-sim`` and ``make eco-chain-faults`` (fails with FREEZE
+       left off its chain); ``make eco-spares``; test=freeze in the patched
+       testbench; runs r028 and r029
+     - Open

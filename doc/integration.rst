@@ -16,6 +16,19 @@ partial C rows returned as B rows. A longer row that reaches the block keeps its
 first seven nonzeros and is reported as an error.
 
 
+Revisions
+=========
+
+Release 1.3 is metal revision 0x02 of the block: the base layers of release
+1.2 with a change of the metal and via layers up to M5, which adds
+CTRL.FREEZE and reads 0x02 in ID[15:8] (Chemung-SPGEMM interface, sections
+CTRL.FREEZE and Revisions). The die, pins, pin order, cell placement, fill,
+decap and power grid are those of release 1.2, and so are the masks from V5
+up. The hand-off views below are those of the revision. A chip that has
+placed release 1.2 takes release 1.3 without any change of its floorplan or
+routing, but must take its new netlist, timing views and scan chain
+description.
+
 Hand-off views
 ==============
 
@@ -501,7 +514,7 @@ The block has sixteen scan chains, stitched after the clock tree, and every
 flop is a scan flop. There is no test-mode pin. scan_en high selects the scan input of
 every flop and opens every clock gate, so every flop shifts on its own clock.
 
-.. list-table:: Chains of the signed-off layout (run r026, make scan-sim)
+.. list-table:: Chains of the signed-off layout of release 1.3 (run r029, make eco-scan-sim)
    :header-rows: 1
    :widths: 16 14 40 30
 
@@ -512,7 +525,7 @@ every flop and opens every clock gate, so every flop shifts on its own clock.
    * - 0 to 14
      - clk
      - scan_in[n] to scan_out[n]
-     - 1,841 (1,842 on chains 0 and 9)
+     - 1,841 (1,842 on chains 0, 6 and 9)
    * - 15
      - pclk
      - scan_in[15] to scan_out[15]
@@ -520,7 +533,14 @@ every flop and opens every clock gate, so every flop shifts on its own clock.
 
 The chains hold all 27,671 functional flops. The 204 spare flops are on no
 chain: their scan input, scan enable, data and clock are tied low until a
-metal-only change uses them (see Spare cells and decap). The clk chains are balanced to within 1% of
+metal-only change uses them (see Spare cells and decap).
+
+In release 1.3 the spare flop spare_65_flop_1 is the FREEZE register and
+stands on chain 6, between regs.error_flags[3] and regs.acknowledge, on the
+clock net of both. Chain 6 then holds 1,842 flops, and its output
+``scan_out[6]`` carries the scan data true, where in release 1.2 it carried
+it inverted. The chains hold 27,672 functional flops, and 203 spare flops are
+on none. Test patterns must be generated from the netlist of release 1.3. The clk chains are balanced to within 1% of
 each other, so one load takes 1,842 shifts, about 9.2 us at 200 MHz. The ASAP7
 scan flop has an inverting output, so whether a chain inverts from scan_in to
 scan_out depends on its flops and repeaters, and the order, length and

@@ -636,8 +636,33 @@ counted or not. Every event before the window is counted or not by the old
 value of FREEZE, and every event after the write completes (after the pclk
 edge with ``pready`` high) by the new value. Outside the window the outcome
 is exact. An event here is the transfer on the ports that the counter's row of
-the register table names: an A beat with ``a_in_last`` high, a C beat, an A row
-with more than LEAVES nonzeros, or a fill word taken with no open request.
+the register table names: an A beat with ``a_in_last`` high, a C beat, or a
+fill word taken with no open request. ERR_LONG_COUNT is the exception. It
+counts a long row when the sequencer takes the row's first nonzero beyond
+LEAVES from the A queue, which is after that beat's transfer on A in and
+before the row's first C beat, and can be hundreds of cycles after the
+transfer. A long row whose beat has crossed A in but whose C row has not
+started when FREEZE or CLEAR takes effect may therefore be counted or not.
+
+Revisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - ID[15:8]
+     - revision
+     - difference
+   * - 0x01
+     - base revision
+     - CTRL has ENABLE alone, and CTRL[1] reads 0
+   * - 0x02
+     - metal revision 0x02
+     - CTRL.FREEZE; the base layers are those of 0x01
+
+Software that uses FREEZE must read ID first. On version 0x01 a write of 1 to
+CTRL[1] is ignored, and the counters go on counting.
 
 Resets
 ------

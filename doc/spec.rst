@@ -859,6 +859,90 @@ narrower gaps. The kit's views give decap no capacitance. Chemung-SPGEMM
 integration notes, section Power, give the decap area with an estimate of its
 capacitance.
 
+Metal revision 0x02
+-------------------
+
+Metal revision 0x02 adds CTRL.FREEZE (Chemung-SPGEMM interface, section
+CTRL.FREEZE) and reads 0x02 in ID[15:8]. It is made on the base layers of
+release 1.2, in metal and vias alone, from 15 spare cells of four groups near
+the register block. No cell is added, removed, resized or moved, fill and decap
+included, and no wire or via above M5 changes.
+
+In the RTL, FREEZE is a bit of the control register, set by a CTRL write with
+``pstrb[0]`` high and cleared by ``rst_n``. Each counter's clock gate enable
+becomes ``rst | clear | (event & ~freeze)`` in place of
+``rst | clear | event``, so CLEAR and reset still reach the counters while
+they are frozen. The CTRL read returns FREEZE in bit 1, and the ID constant
+changes in bits 8 and 9. The netlist change follows the synthesized logic of
+release 1.2. There each counter's enable is a NAND of the inverted event and
+the inverted ``rst | clear``, so one NAND of the inverted ``rst | clear`` with
+FREEZE gives a term that is low only while FREEZE is 1 and neither reset nor
+clear is active. An AND of that term takes over each enable net at its driver,
+whose output moves to a new net into the AND, so that each enable net keeps its
+routed wires to its gate.
+
+.. list-table:: Spares used
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Spare
+     - Cell
+     - Function and nets joined
+   * - spare_65_flop_1
+     - SDFHx1
+     - FREEZE: clock from the control register's leaf net, D from
+       spare_65_nor2_0, scan from regs.error_flags[3], SE from the control
+       register's scan enable net, QN to the scan input of regs.acknowledge
+   * - spare_65_ao22_1
+     - AO22x1
+     - hold mux: CTRL write and ``pwdata[1]`` (inverted), or no write and
+       FREEZE (inverted)
+   * - spare_65_nor2_0
+     - NOR2x1
+     - next FREEZE: the hold mux's output and reset, both low
+   * - spare_65_inv_0
+     - INVx2
+     - FREEZE from QN
+   * - spare_65_nand2_0
+     - NAND2x1
+     - counting term: not (FREEZE and neither reset nor clear)
+   * - spare_65_and2_0, spare_62_and2_0, spare_68_and2_0, spare_70_and2_0
+     - AND2x2
+     - enables of ROWS_IN, ROWS_OUT, ELEMS_OUT and ERR_LONG_COUNT
+   * - spare_70_ao22_0
+     - AO22x1
+     - enable of ERR_STRAY_COUNT, as an AND with the second pair on the low
+       tie
+   * - spare_65_nor2_1, spare_62_ao22_1
+     - NOR2x1, AO22x1
+     - CTRL read bit 1: address 1 decoded from the existing address terms,
+       and FREEZE ORed into the read data
+   * - spare_68_nor2_0, spare_70_ao22_1, spare_70_or2_0
+     - NOR2x1, AO22x1, OR2x2
+     - ID read: address 0 decoded, bit 8 cleared and bit 9 set at address 0
+
+FREEZE is clocked from the leaf net of the control register's clock gate, the
+net that clocks ENABLE, as a fourteenth sink beside the twelve registers and
+the lockup latch there. It joins scan chain 6 between regs.error_flags[3]
+and regs.acknowledge, on the same leaf net, as section Scan describes. Chain 6
+grows from 1,841 to 1,842 flops and gains one inversion, so ``scan_out[6]``
+now carries the scan data true where it carried it inverted.
+
+``eco/metal_eco.tcl`` lists the change as the spares and the nets that their
+pins join, and the functional pins that leave their nets. It picks the
+nearest idle spare of each kind by query, and reroutes only the nets that the
+change touches, incrementally, within M2 to M5 wherever a net's wires allow.
+The clock join is routed first and alone. A spare whose routing would change
+a wire above M5 is refused for the next nearest. Run r028 gives the trials.
+42 nets are rerouted, the clock leaf among them.
+
+After the change 98 of the 102 groups are complete. Groups 62, 65, 68 and 70,
+at the register block, keep 61 idle cells between them, but none of their
+AND2 cells, and four of their eight AO22 cells. 657 logic cells around them
+(1,372 placed cells with fill, decap and taps) now lie beyond 25 um of a
+complete group, so a later change there must reach farther or use the partial
+groups. ``make eco-spares`` lists the spares used and these figures.
+
 Timing budget
 =============
 

@@ -32,3 +32,36 @@ spgemm,setup_slack_ns,0.009571
 spgemm,synth_cells,83145
 spgemm,timed_endpoints,148660
 spgemm,wire_length_um,1.03073e+06
+spgemm_eco,bench_cycles,39510
+spgemm_eco,bench_idle_end_ns,9869
+spgemm_eco,bench_idle_start_ns,1539
+spgemm_eco,bench_partial_end_ns,32008
+spgemm_eco,bench_partial_row_period_cycles,147
+spgemm_eco,bench_partial_start_ns,391
+spgemm_eco,bench_rate_one_nonzero_pct,80
+spgemm_eco,bench_rate_root_equal_pct,90
+spgemm_eco,bench_rate_root_equal_steady_pct,100
+spgemm_eco,bench_rate_shared_pct,77
+spgemm_eco,bench_rate_short_rows_pct,91
+spgemm_eco,bench_rate_single_1000_pct,94
+spgemm_eco,bench_rate_single_1000_steady_pct,100
+spgemm_eco,bench_rate_single_6400_pct,98
+spgemm_eco,bench_rate_single_6400_steady_pct,100
+spgemm_eco,bench_rate_two_nonzeros_pct,91
+spgemm_eco,bench_root_rate_pct,98
+spgemm_eco,bench_thru_latency_cycles,3
+spgemm_eco,bench_workload_end_ns,32396
+spgemm_eco,bench_workload_start_ns,403
+spgemm_eco,cell_area_um2,16914.5
+spgemm_eco,core_area_um2,59680.6
+spgemm_eco,die_area_um2,61853.4
+spgemm_eco,excepted_endpoints,968
+spgemm_eco,exceptions,17
+spgemm_eco,hold_slack_ns,0.003177
+spgemm_eco,max_delays_ns,0.833
+spgemm_eco,period_ns,0.833
+spgemm_eco,power_mw,116.09
+spgemm_eco,setup_slack_ns,0.010253
+spgemm_eco,synth_cells,82306
+spgemm_eco,timed_endpoints,148665
+spgemm_eco,wire_length_um,1.03125e+06

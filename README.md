@@ -9,13 +9,15 @@ block and a 512-bit pass-through bus for the neighbouring engine.
 
 ![routed layout](runs/routed.png)
 
-Release 1.2 signs off: `make release` from a clean checkout of commit a3e938d rebuilt the layout to GDS and
-ran the whole sign-off command with its release bars in both modes at SS, TT and FF, which gave SIGNOFF PASS
-with the record check comparing against `runs/signoff.csv` (run r027). Every own check of the targets that
-the command does not measure passed in the same run, and `signoff/pending` is empty. Release 1.2 adds 102
-groups of spare cells for metal-only changes and fills the free sites with decap. The RTL is frozen from
-commit ac1cde8, and the outline with it. Figures that rest on the memory macros' typical-only views and
-abstract power, and the decap capacitance, are estimates.
+Release 1.3 signs off: `make release` from a clean checkout of commit {REL_COMMIT} rebuilt the release 1.2
+layout to GDS, made metal revision 0x02 on it as an ECO, and ran the whole sign-off command with its release
+bars on both, which gave SIGNOFF PASS for each with the record check comparing against `runs/signoff.csv`
+(run {REL_RUN}). Every own check of the targets that the command does not measure passed in the same run, and
+`signoff/pending` is empty. Release 1.3 adds CTRL.FREEZE, which holds the five counters for a consistent
+read, and reads 0x02 in ID[15:8]. It is made in metal and vias up to M5 alone, on 15 spare cells of release
+1.2, with every cell, fill and decap where release 1.2 placed it. The RTL of release 1.2 stays frozen from
+commit ac1cde8, and the change is a patch in `eco/` that the flow applies to a copy. Figures that rest on the
+memory macros' typical-only views and abstract power, and the decap capacitance, are estimates.
 
 ## Targets and results
 
