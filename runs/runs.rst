@@ -308,3 +308,13 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - 39,215 (cells 16,915, macros 22,300), unchanged
      - r028_eco_routing.rst
+   * - r029
+     - 7
+     - metal revision 0x02, whole sign-off recorded, electrical failed; then a spare buffer, frozen, electrical and slack pass
+     - +10.3, then +10.5 at sign-off, all modes and corners
+     - 0
+     - +3.2 at sign-off
+     - 0 (incremental)
+     - 0
+     - 39,215 (cells 16,915, macros 22,300), unchanged
+     - r029_eco_signoff.rst
