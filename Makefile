@@ -332,7 +332,7 @@ power-sources: $(FINAL_DEF)
 # charge per cycle of the sign-off power recorded in runs/signoff.csv. The
 # kit's views give decap no capacitance.
 DECAP_DIR := $(BUILD)/decap
-DECAP_POWER_MW = $(shell awk -F, '$$2 == "power_mw" {print $$3}' runs/signoff.csv)
+DECAP_POWER_MW = $(shell awk -F, '$$1 == "$(TOP)" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)
 
 .PHONY: decap-estimate
 
@@ -340,7 +340,7 @@ decap-estimate: $(DECAP_DIR)/estimate.txt
 
 $(DECAP_DIR)/estimate.txt: $(FINAL_DEF) scripts/decap_estimate.py runs/signoff.csv
 	@mkdir -p $(@D)
-	@test -n "$(DECAP_POWER_MW)" || { echo "decap: runs/signoff.csv has no power_mw"; exit 1; }
+	@test "$(words $(DECAP_POWER_MW))" = 1 || { echo "decap: runs/signoff.csv has no single power_mw of $(TOP): '$(DECAP_POWER_MW)'"; exit 1; }
 	$(LAYOUT_PYTHON) scripts/decap_estimate.py $(FINAL_DEF) --power-mw $(DECAP_POWER_MW) --volts 0.7 --freq-ghz 1.2 > $@.tmp
 	@cat $@.tmp
 	@mv $@.tmp $@
