@@ -55,6 +55,7 @@ spgemm_eco,bench_workload_start_ns,403
 spgemm_eco,cell_area_um2,16914.5
 spgemm_eco,core_area_um2,59680.6
 spgemm_eco,die_area_um2,61853.4
+spgemm_eco,eco_nets_rerouted,42
 spgemm_eco,excepted_endpoints,968
 spgemm_eco,exceptions,17
 spgemm_eco,hold_slack_ns,0.003177
