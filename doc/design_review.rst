@@ -298,5 +298,5 @@ stays open until its test or run exists and passes, and is then closed.
        ``make eco-scan-check``, ``make eco-check-chains``,
        ``make eco-scan-sim`` and ``make eco-chain-faults`` (fails with FREEZE
        left off its chain); ``make eco-spares``; test=freeze in the patched
-       testbench; runs r028 and r029
-     - Open
+       testbench; runs r028, r029 and r030
+     - Closed

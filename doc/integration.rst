@@ -6,7 +6,7 @@ Chemung-SPGEMM is delivered as one flat ASAP7 hard macro, one for each of the
 accelerator's engines. It takes A rows from an A source, fetches B rows from a
 fetch unit, sends C rows to a C sink, is configured over APB4 and carries the
 west neighbour's result bus through to the east. The die is 303.426 x
-203.850 um, and the block is signed off at 1.2 GHz (run r027, release 1.2). The ports,
+203.850 um, and the block is signed off at 1.2 GHz (run r030, release 1.3). The ports,
 protocols and registers are specified in Chemung-SPGEMM interface, and the
 design and its budgets in Chemung-SPGEMM specification.
 
@@ -514,7 +514,7 @@ The block has sixteen scan chains, stitched after the clock tree, and every
 flop is a scan flop. There is no test-mode pin. scan_en high selects the scan input of
 every flop and opens every clock gate, so every flop shifts on its own clock.
 
-.. list-table:: Chains of the signed-off layout of release 1.3 (run r029, make eco-scan-sim)
+.. list-table:: Chains of the signed-off layout of release 1.3 (run r030, make eco-scan-sim)
    :header-rows: 1
    :widths: 16 14 40 30
 

@@ -864,7 +864,7 @@ Metal revision 0x02
 
 Metal revision 0x02 adds CTRL.FREEZE (Chemung-SPGEMM interface, section
 CTRL.FREEZE) and reads 0x02 in ID[15:8]. It is made on the base layers of
-release 1.2, in metal and vias alone, from 15 spare cells of four groups near
+release 1.2, in metal and vias alone, from 16 spare cells of five groups near
 the register block. No cell is added, removed, resized or moved, fill and decap
 included, and no wire or via above M5 changes.
 
@@ -917,7 +917,11 @@ routed wires to its gate.
      - NOR2x1, AO22x1
      - CTRL read bit 1: address 1 decoded from the existing address terms,
        and FREEZE ORed into the read data
-   * - spare_68_nor2_0, spare_70_ao22_1, spare_70_or2_0
+   * - spare_65_buf_1
+     - BUFx4
+     - the address term ``paddr[3:2] != 0``, whose NAND2xp33 is too weak
+       for the two ID spares' wires
+   * - spare_59_nor2_1, spare_70_ao22_1, spare_65_or2_0
      - NOR2x1, AO22x1, OR2x2
      - ID read: address 0 decoded, bit 8 cleared and bit 9 set at address 0
 
@@ -934,14 +938,26 @@ nearest idle spare of each kind by query, and reroutes only the nets that the
 change touches, incrementally, within M2 to M5 wherever a net's wires allow.
 The clock join is routed first and alone. A spare whose routing would change
 a wire above M5 is refused for the next nearest. Run r028 gives the trials.
-42 nets are rerouted, the clock leaf among them.
+42 nets are rerouted, the clock leaf among them, and only M1 to M5 and V1 to
+V4 change.
 
-After the change 98 of the 102 groups are complete. Groups 62, 65, 68 and 70,
-at the register block, keep 61 idle cells between them, but none of their
-AND2 cells, and four of their eight AO22 cells. 657 logic cells around them
-(1,372 placed cells with fill, decap and taps) now lie beyond 25 um of a
-complete group, so a later change there must reach farther or use the partial
-groups. ``make eco-spares`` lists the spares used and these figures.
+At sign-off (runs r029 and r030) the new paths meet their limits with
+margin. The worst of them at SS is the ID and CTRL read from the pclk address
+registers into the clk read register, with +170.8 ps under the crossing's
+833 ps maximum delay; it is also the shift mode's worst setup path. FREEZE
+reaches the five clock gate enables with +350.7 ps or more at SS, and the
+enables from any start with +197.5 ps or more. Hold on the new wires is met
+at FF with +45.0 ps or more on the functional paths and +20.6 ps on the new
+scan hops (``make eco-paths`` lists each, on sign-off's parasitics). The worst slack of the block in each mode and corner
+is that of release 1.2 within 1 ps, but for the shift mode's setup at SS,
+which falls from +298.3 to +170.8 ps.
+
+After the change 97 of the 102 groups are complete. Groups 59, 62, 65, 68
+and 70, at the register block, keep 79 idle cells between them, among them
+one AND2 (group 59) and six of their ten AO22 cells. 2,659 logic cells around
+them (5,529 placed cells with fill, decap and taps) now lie beyond 25 um of a
+complete group, so a later change there must reach farther or use the
+partial groups. ``make eco-spares`` lists the spares used and these figures.
 
 Timing budget
 =============

@@ -318,3 +318,13 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - 39,215 (cells 16,915, macros 22,300), unchanged
      - r029_eco_signoff.rst
+   * - r030
+     - 7
+     - release 1.3, clean checkout, make release on release 1.2 and on the ECO, SIGNOFF PASS for both
+     - +10.5 at sign-off (ECO), +9.6 (release 1.2), all modes and corners
+     - 0
+     - +3.2 at sign-off
+     - 0 (incremental)
+     - 0
+     - 39,215 (cells 16,915, macros 22,300), unchanged
+     - r030_release_1_3.rst
