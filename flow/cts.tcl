@@ -233,6 +233,77 @@ foreach chain [dict values $branches] {
   set_dont_touch [get_cells [lmap inst [lindex $chain 0] {$inst getName}]]
 }
 
+# The tree builder clocks a gate at the head of the buffer chain that balances
+# its registers with the rest of the tree. A gate whose enable comes from an
+# input port then needs the port to settle long before the mean clock, which
+# the port budget counts from. Such a gate moves down its chain below the
+# buffers that stand beside it and drive a single buffer, which then join the
+# ungated tree. The gate takes a stronger cell for the wire that the last of
+# them drove, and its registers keep about the same latency.
+proc move_gate_down {gate} {
+  set clock_net [[$gate findITerm CLK] getNet]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set chain {}
+  set net $gated_net
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set output [[$inst findITerm Y] getNet]
+    lassign [$inst getLocation] x y
+    if {[llength [$output getITerms]] != 2 || abs($x - $gate_x) + abs($y - $gate_y) > $::port_gate_reach * $dbu} {
+      break
+    }
+    lappend chain $inst
+    set net $output
+  }
+  if {![llength $chain]} {
+    return 0
+  }
+  set below_net $net
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm GCLK] disconnect
+  set first [[lindex $chain 0] findITerm A]
+  $first disconnect
+  $first connect $clock_net
+  foreach iterm [$below_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $gated_net
+    }
+  }
+  [$gate findITerm CLK] connect $below_net
+  [$gate findITerm GCLK] connect $gated_net
+  $gate swapMaster [[ord::get_db] findMaster $::port_gate_master]
+  return [llength $chain]
+}
+
+if {$port_gates_down} {
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set enable [get_pins [get_full_name [get_cells [$gate getName]]]/ENA]
+    set ports [lsearch -all -inline -not -glob [lmap pin [get_fanin -to $enable -startpoints_only] {get_full_name $pin}] */*]
+    if {![llength [lsearch -all -inline -not -exact $ports scan_en]]} {
+      continue
+    }
+    set before [get_property [get_pins [get_full_name [get_cells [$gate getName]]]/CLK] arrival_max_rise]
+    set moved [move_gate_down $gate]
+    estimate_parasitics -placement
+    puts [format "cts: %s, enabled from a port, moved below %d buffers, clock at %.1f ps slow, was %.1f" [$gate getName] $moved \
+            [get_property [get_pins [get_full_name [get_cells [$gate getName]]]/CLK] arrival_max_rise] $before]
+  }
+  detailed_placement
+}
+
 # Port budgets follow the tree, so the constraints are read again with it.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

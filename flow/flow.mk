@@ -21,7 +21,7 @@ picture: $(LAYOUT_PICTURE)
 routed-picture: $(ROUTED_PICTURE)
 
 $(STAMPS)/pnr: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(SDC_FUNC) $(SDC_SHARED) flow/settings.tcl flow/common.tcl $(foreach stage,$(PNR_STAGES),flow/$(stage).tcl),$(PNR_VERSION) $(PNR_RUN) $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
+	$(call content_stamp,$(SYNTH_NETLIST) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_SETTINGS) flow/common.tcl $(foreach stage,$(PNR_STAGES),flow/$(stage).tcl),$(PNR_VERSION) $(PNR_RUN) $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
 
 $(PNR_DIR)/floorplan.odb: $(STAMPS)/pnr
 $(PNR_DIR)/scan_swap.odb: $(PNR_DIR)/floorplan.odb

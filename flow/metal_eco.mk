@@ -2,7 +2,7 @@
 # and the ECO on the routed release 1.2 database
 ECO_DIR := $(BUILD)/metal-eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := $(PATCHES)
 ECO_DESIGN_JSON := $(ECO_SRC)/design.json
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
@@ -24,7 +24,12 @@ $(ECO_SRC)/applied: $(STAMPS)/eco-src
 	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|g' -e 's|"tb/|"$(ECO_SRC)/tb/|g' $(ECO_DESIGN_JSON)
 	touch $@
 
-# testbench of the patched design on the patched RTL
+# testbench of the patched design on the patched RTL, with the request
+# arbiter's gating check bound in (flow/gating.mk)
+PATCHED_SRC := $(ECO_SRC)
+PATCHED_DIR := $(ECO_DIR)
+PATCHED_DESIGN_JSON := $(ECO_DESIGN_JSON)
+
 eco-sim: $(ECO_DIR)/sim/passed
 
 $(STAMPS)/eco-sim: $(ECO_SRC)/applied FORCE
@@ -32,7 +37,7 @@ $(STAMPS)/eco-sim: $(ECO_SRC)/applied FORCE
 
 $(ECO_DIR)/sim/passed: $(STAMPS)/eco-sim
 	rm -rf $(@D)
-	$(BENCH_RUN) $(ECO_DESIGN_JSON) $(@D) $(BENCH_TIMEOUT_S) $(SIM_MODELS)
+	$(BENCH_RUN) $(ECO_DESIGN_JSON) $(@D) $(BENCH_TIMEOUT_S) $(SIM_MODELS) $(GATING_CHECK)
 	touch $@
 
 # the ECO on the routed release 1.2 database, whose results keep the names of
@@ -181,7 +186,7 @@ $(ECO_DIR)/signoff-ci/passed: $(STAMPS)/eco-signoff-ci
 	touch $@
 
 # the project's own checks of the ECO that sign-off does not make
-ECO_OWN_CHECKS ?= eco-sim eco-xcheck eco-xcheck-netlist eco-equiv eco-equiv-route eco-scan-check eco-check-chains \
+ECO_OWN_CHECKS ?= eco-sim gating-faults eco-xcheck eco-xcheck-netlist eco-equiv eco-equiv-route eco-scan-check eco-check-chains \
   eco-scan-sim eco-chain-faults eco-spares eco-check-layout eco-power eco-paths
 
 # where the used spares stand: the whole layout, and the register block's
@@ -237,5 +242,30 @@ $(ECO_DIR)/paths/paths.txt: $(STAMPS)/eco-paths
 	done; done; test $$status -eq 0
 	grep -h '^eco path:' $(@D)/*.log | sort -k3 > $@.tmp
 	@test -s $@.tmp || { echo "eco paths: no path reported"; exit 1; }
+	@cat $@.tmp
+	@mv $@.tmp $@
+
+# the released layout read at the 1.25 GHz grade's constraints: setup
+# endpoints under a bound by class, on the parasitics of the ECO's sign-off
+GRADE_READ_DIR := $(ECO_DIR)/grade-read
+GRADE_READ_BOUND_PS ?= 60
+GRADE_READ_RUN = PATHS_NETLIST=$(ECO_NETLIST) PATHS_SLACK_PS=$(GRADE_READ_BOUND_PS) $(PNR_RUN) scripts/grade_paths.tcl
+
+.PHONY: grade-read
+
+grade-read: $(GRADE_READ_DIR)/summary.txt
+
+$(GRADE_READ_DIR)/summary.txt: $(ECO_DIR)/signoff/passed scripts/grade_paths.tcl constraints/$(TOP)_1250_func.sdc constraints/$(TOP)_1250_shift.sdc
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	@status=0; for mode in func shift; do for corner in SS TT FF; do \
+	  PATHS_CORNER=$$corner PATHS_SDC=constraints/$(TOP)_1250_$$mode.sdc PATHS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$corner.spef \
+	    PATHS_DETAIL=$(@D)/$${mode}_$$corner.txt PATHS_SUMMARY=$(@D)/$${mode}_$${corner}_summary.txt PATHS_REPORTS=$(@D)/$${mode}_$$corner.rpt \
+	    $(GRADE_READ_RUN) > $(@D)/$${mode}_$$corner.log 2>&1 || { tail -5 $(@D)/$${mode}_$$corner.log; status=1; }; \
+	done; done; test $$status -eq 0
+	@for mode in func shift; do for corner in SS TT FF; do \
+	  echo "$$mode $$corner: $$(grep -h '^grade paths:' $(@D)/$${mode}_$$corner.log), worst $$(sort -n $(@D)/$${mode}_$$corner.txt | head -n 1 | cut -f1) ps"; \
+	  cat $(@D)/$${mode}_$${corner}_summary.txt; \
+	done; done > $@.tmp
 	@cat $@.tmp
 	@mv $@.tmp $@

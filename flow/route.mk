@@ -21,7 +21,7 @@ scan-check: $(BUILD)/scan-check/passed
 check-layout: $(BUILD)/check-layout/passed
 
 $(STAMPS)/route: $(PNR_DIR)/spares.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/spares.odb $(SDC_FUNC) $(SDC_SHARED) flow/settings.tcl flow/common.tcl flow/scan_stitch.tcl $(foreach stage,$(ROUTE_STAGES),flow/$(stage).tcl),$(PNR_VERSION) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LIB_FILES_SS) $(LIB_FILES_FF))
+	$(call content_stamp,$(PNR_DIR)/spares.odb $(SDC_FUNC) $(SDC_SHARED) $(FLOW_SETTINGS) flow/common.tcl flow/scan_stitch.tcl $(foreach stage,$(ROUTE_STAGES),flow/$(stage).tcl),$(PNR_VERSION) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LIB_FILES_SS) $(LIB_FILES_FF))
 
 $(PNR_DIR)/cts.odb: $(STAMPS)/route
 $(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb
@@ -54,7 +54,7 @@ CHAIN_CHECK_RUN = CHECK_DEF=$(FINAL_DEF) CHECK_CHAINS=1 CHECK_SPARES=1 $(PNR_RUN
 check-chains: $(BUILD)/check-chains/passed
 
 $(STAMPS)/check-chains: $(FINAL_DEF) FORCE
-	$(call content_stamp,$(FINAL_DEF) scripts/check_floorplan.tcl flow/settings.tcl flow/common.tcl,$(CHAIN_CHECK_RUN))
+	$(call content_stamp,$(FINAL_DEF) scripts/check_floorplan.tcl $(FLOW_SETTINGS) flow/common.tcl,$(CHAIN_CHECK_RUN))
 
 $(BUILD)/check-chains/passed: $(STAMPS)/check-chains
 	@mkdir -p $(@D)
@@ -102,7 +102,7 @@ SPARE_FAULT_DIR := $(BUILD)/spare-faults
 spare-faults: $(SPARE_FAULT_DIR)/passed
 
 $(STAMPS)/spare-faults: $(FINAL_DEF) FORCE
-	$(call content_stamp,$(FINAL_DEF) scripts/break_spares.tcl scripts/check_floorplan.tcl flow/settings.tcl flow/common.tcl,$(PNR_VERSION) $(PNR_RUN))
+	$(call content_stamp,$(FINAL_DEF) scripts/break_spares.tcl scripts/check_floorplan.tcl $(FLOW_SETTINGS) flow/common.tcl,$(PNR_VERSION) $(PNR_RUN))
 
 $(SPARE_FAULT_DIR)/passed: $(STAMPS)/spare-faults
 	rm -rf $(@D)
@@ -117,7 +117,7 @@ $(SPARE_FAULT_DIR)/passed: $(STAMPS)/spare-faults
 
 # targets on the final layout that sign-off does not hold as limits
 $(STAMPS)/check-layout: $(LAYOUT_CHECK_DEF) FORCE
-	$(call content_stamp,$(LAYOUT_CHECK_DEF) scripts/check_layout.tcl flow/settings.tcl $(wildcard constraints/*),$(LAYOUT_CHECK_RUN))
+	$(call content_stamp,$(LAYOUT_CHECK_DEF) scripts/check_layout.tcl $(FLOW_SETTINGS) $(wildcard constraints/*),$(LAYOUT_CHECK_RUN))
 
 $(BUILD)/check-layout/passed: $(STAMPS)/check-layout
 	@mkdir -p $(@D)
@@ -145,7 +145,7 @@ HANDOFF_RUN = RESULTS_DIR=$(HANDOFF_PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_
 handoff: $(HANDOFF_DIR)/checked
 
 $(STAMPS)/handoff: $(HANDOFF_PNR_DIR)/eco.odb FORCE
-	$(call content_stamp,$(HANDOFF_PNR_DIR)/eco.odb flow/handoff.tcl flow/common.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_SDC) $(SDC_SHARED),$(PNR_VERSION) $(PNR_RUN) $(LIB_FILES_SS) $(LIB_FILES_TT) $(LIB_FILES_FF))
+	$(call content_stamp,$(HANDOFF_PNR_DIR)/eco.odb flow/handoff.tcl flow/common.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_SDC) $(SDC_SHARED),$(PNR_VERSION) $(PNR_RUN) $(LIB_FILES_SS) $(LIB_FILES_TT) $(LIB_FILES_FF))
 
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)

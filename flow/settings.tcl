@@ -48,6 +48,8 @@ set south_ports {c_* p* clk rst_n scan_*}
 set west_ports {thru_in_*}
 set east_ports {thru_out_*}
 set c_out_span 80.0
+# a DEF whose PINS section places every signal pin, in place of the rules above
+set released_pins ""
 
 # power grid
 # The M9 straps carry each net every 5 um, VDD and VSS 2.5 um apart, so that
@@ -134,6 +136,13 @@ set scan_lockup_master DLLx1_ASAP7_75t_R
 set cts_max_skew 25
 set cts_leaf_registers 20
 
+# Clock gates whose enable comes from an input port move down the buffer
+# chain below them after the tree is built (flow/cts.tcl), 1 to move them,
+# past the buffers within port_gate_reach um, and take port_gate_master.
+set port_gates_down 0
+set port_gate_reach 10.0
+set port_gate_master ICGx5_ASAP7_75t_L
+
 # repair after the clock tree and on the routes
 set cts_hold_margin 3
 # Hold repair at the clock tree stage (1), or first on the global routes (0).
@@ -206,3 +215,8 @@ set spare_density_window 10.0
 # all three flavours, so that the filler step can match a gap's neighbours
 set decap_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
 set filler_masters {FILLER FILLERxp5}
+
+# a speed grade's own settings, over those above
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}
