@@ -232,8 +232,9 @@ signoff-runs:
 signoff-checks:
 	$(call run_steps,$(SIGNOFF_CHECKS),signoff checks)
 
-# four jobs keep the whole run inside the machine's memory
-SIGNOFF_JOBS ?= 4
+# A sign-off job takes about 3 GB and the command itself 10 GB, so eight jobs
+# and the own checks beside them stay within 40 GB.
+SIGNOFF_JOBS ?= 8
 
 signoff-run: $(BUILD)/signoff/passed
 
