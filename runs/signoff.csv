@@ -32,6 +32,39 @@ spgemm,setup_slack_ns,0.009571
 spgemm,synth_cells,83145
 spgemm,timed_endpoints,148660
 spgemm,wire_length_um,1.03073e+06
+spgemm_1250,bench_cycles,39477
+spgemm_1250,bench_idle_end_ns,9517
+spgemm_1250,bench_idle_start_ns,1517
+spgemm_1250,bench_partial_end_ns,30740
+spgemm_1250,bench_partial_row_period_cycles,147
+spgemm_1250,bench_partial_start_ns,381
+spgemm_1250,bench_rate_one_nonzero_pct,81
+spgemm_1250,bench_rate_root_equal_pct,90
+spgemm_1250,bench_rate_root_equal_steady_pct,100
+spgemm_1250,bench_rate_shared_pct,77
+spgemm_1250,bench_rate_short_rows_pct,90
+spgemm_1250,bench_rate_single_1000_pct,92
+spgemm_1250,bench_rate_single_1000_steady_pct,100
+spgemm_1250,bench_rate_single_6400_pct,99
+spgemm_1250,bench_rate_single_6400_steady_pct,100
+spgemm_1250,bench_rate_two_nonzeros_pct,92
+spgemm_1250,bench_root_rate_pct,98
+spgemm_1250,bench_thru_latency_cycles,3
+spgemm_1250,bench_workload_end_ns,31072
+spgemm_1250,bench_workload_start_ns,403
+spgemm_1250,cell_area_um2,16663.5
+spgemm_1250,core_area_um2,59680.6
+spgemm_1250,die_area_um2,61853.4
+spgemm_1250,excepted_endpoints,968
+spgemm_1250,exceptions,17
+spgemm_1250,hold_slack_ns,0.001132
+spgemm_1250,max_delays_ns,0.8
+spgemm_1250,period_ns,0.8
+spgemm_1250,power_mw,118.791
+spgemm_1250,setup_slack_ns,0.017851
+spgemm_1250,synth_cells,82234
+spgemm_1250,timed_endpoints,148455
+spgemm_1250,wire_length_um,1.02648e+06
 spgemm_eco,bench_cycles,39510
 spgemm_eco,bench_idle_end_ns,9869
 spgemm_eco,bench_idle_start_ns,1539
