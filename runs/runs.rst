@@ -328,3 +328,33 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - 39,215 (cells 16,915, macros 22,300), unchanged
      - r030_release_1_3.rst
+   * - r031
+     - 7
+     - release 1.3 layout timed at 800 ps on r030's sign-off parasitics
+     - -19.8 at SS (func), five endpoints
+     - -45.6
+     - +3.2 (as r030)
+     - 0 (as r030)
+     - 0 (as r030)
+     - 39,215, unchanged
+     - r031_released_layout_at_800ps.rst
+   * - r032
+     - 7
+     - 1.25 GHz grade, flow at 800 ps to the final DEF: plain, three gate moves, then the released pins
+     - -33.1 plain; +5.6, then +8.9 (flow); +3.8 at sign-off before the released pins
+     - 0 at the end
+     - +3.1 (flow), +0.4 at sign-off before the released pins
+     - 0 (incremental)
+     - 0
+     - 38,963 (cells 16,663, macros 22,300)
+     - r032_grade_first_layouts.rst
+   * - r033
+     - 7
+     - 1.25 GHz grade, whole sign-off recorded, SIGNOFF PASS; own checks pass
+     - +17.9 at sign-off, all modes and corners
+     - 0
+     - +1.1 at sign-off
+     - 0 (incremental)
+     - 0
+     - 38,963 (cells 16,663, macros 22,300)
+     - r033_grade_signoff.rst
