@@ -3,8 +3,9 @@ Chemung-SPGEMM design review
 ============================
 
 The table keeps the findings of the Chemung-SPGEMM design review (R1 to R12) and
-of the second review of the plan (S1 to S4), and the findings of the review of
-the signed-off layouts and their releases (C1 to C6). Each row gives the failing case, its
+of the second review of the plan (S1 to S4), the findings of the review of
+the signed-off layouts and their releases (C1 to C6), and those of the 1.25 GHz
+speed grade (G1 to G8). Each row gives the failing case, its
 severity, the fix now in the design or the reason for none, and the test or run
 that covers it. Tests are runs of the top-level testbench, named by their
 ``test`` argument, and runs of the flow are named by their records. A finding
@@ -299,4 +300,94 @@ stays open until its test or run exists and passes, and is then closed.
        ``make eco-scan-sim`` and ``make eco-chain-faults`` (fails with FREEZE
        left off its chain); ``make eco-spares``; test=freeze in the patched
        testbench; runs r028, r029 and r030
+     - Closed
+   * - G1
+     - The grade is repaired at 800 ps with more LVT and SLVT on its setup
+       paths, and faster cells thin hold at FF, which was +3.2 ps in release
+       1.2. Hold buffers placed for the release could also sit on paths that
+       are now setup-critical (D2).
+     - High
+     - The grade is laid out anew at 800 ps with the release's hold margins
+       in every repair, and its hold buffers are counted by class against
+       release 1.2's.
+     - Sign-off's slack check of the grade (hold in both modes at SS, TT and
+       FF, extracted); ``make GRADE=1250 hold-count``; runs r032 and r033
+     - Closed
+   * - G2
+     - At 1.25 GHz dynamic power rises by about 4%, which raises the static
+       drop and could move the idle and partial ratios.
+     - Medium
+     - The grade keeps release 1.2's grid and bump points. Its power runs at
+       the grade's period from its design.json, and sign-off's drop check
+       takes each SRAM at 1.5 mW as before.
+     - Sign-off's ir and power checks of the grade; ``make GRADE=1250
+       power`` (full, partial and idle load at 800 ps); run r033
+     - Closed
+   * - G3
+     - More SLVT raises leakage, which weighs most at idle.
+     - Low
+     - SLVT stays within 32% of cells, and the idle ratio is measured with
+       leakage included.
+     - ``make GRADE=1250 check-layout`` (vt_mix); ``make GRADE=1250 power``
+       (idle ratio); run r033
+     - Closed
+   * - G4
+     - The grade's own tree could clock a macro less than 50 ps ahead of its
+       registers at FF (R12).
+     - High
+     - The macro branches are tapped by the release's rule, and the eco stage
+       prints each lead at FF; the flow stops under the floor unless
+       ``signoff/pending`` lists it.
+     - The eco stage of ``make GRADE=1250 route``; sign-off's clocks and slack
+       checks; run r033
+     - Closed
+   * - G5
+     - The grade's placement differs from the release's, so the spare groups
+       stand elsewhere and a cell could lie beyond reach of a complete group.
+     - Medium
+     - The spare stage places its groups by the release's rule on the grade's
+       own placement (99 groups).
+     - The floorplan check's spare items on the placed and the routed grade
+       (``make GRADE=1250 check-floorplan``, ``check-chains``);
+       ``make GRADE=1250 spare-faults``; run r032
+     - Closed
+   * - G6
+     - The neighbours must see the same block. The pin placer places the
+       north and south pins from the grade's own netlist, and did so in other
+       places for 542 of 1,628 pins.
+     - High
+     - The grade takes every signal pin from ``flow/released_pins.def``, the
+       pins of release 1.2's final DEF.
+     - ``make GRADE=1250 same-pins`` (fails with a pin moved); the grade's
+       hand-off pin order file; run r032
+     - Closed
+   * - G7
+     - The pass-through's valid gate takes ``thru_in_valid`` into its enable,
+       and the tree clocks it 250 to 270 ps ahead of the mean arrival that
+       the port budget counts from, which left 33 ps missing at 800 ps.
+       Moving the gate could unbalance its four registers, or leave a weak
+       gate driving the wire across the die.
+     - High
+     - After the tree, a gate enabled from a port moves below the buffers of
+       its chain that stand within 10 um of it and drive a single buffer, and
+       takes ICGx5. The valid gate's clock comes 21 ps later, and its
+       registers keep their latency. The RTL is unchanged; a registered
+       enable would need an RTL change.
+     - Sign-off's slack and clocks checks of the grade;
+       ``make GRADE=1250 thru-latency`` (3 cycles); runs r032 and r033
+     - Closed
+   * - G8
+     - Mutants 12, 103 and 104 hold the request arbiter's clock gate enable
+       at 1. They change power alone, so no bench run through the ports sees
+       them, and sign-off's mutant check counts them as survivors.
+     - Low
+     - ``eco/tb_gating.patch`` binds a check into the patched testbench that
+       the arbiter's gated clock has no edge while the arbiter has no
+       request, buffered request, credit, held request or reset. Sign-off's
+       bench may not reach inside the design, so the check runs in the
+       project's own bench runs of both patched configurations.
+     - ``make eco-sim`` and ``make GRADE=1250 sim`` (12 runs each with the
+       check); ``make gating-faults`` and ``make GRADE=1250 gating-faults``
+       (every run fails with each of the three terms held at 1). Sign-off's
+       mutant check still lists the three as survivors
      - Closed

@@ -6,7 +6,9 @@ Chemung-SPGEMM is delivered as one flat ASAP7 hard macro, one for each of the
 accelerator's engines. It takes A rows from an A source, fetches B rows from a
 fetch unit, sends C rows to a C sink, is configured over APB4 and carries the
 west neighbour's result bus through to the east. The die is 303.426 x
-203.850 um, and the block is signed off at 1.2 GHz (run r030, release 1.3). The ports,
+203.850 um, and the block is signed off at 1.2 GHz (run r030, release 1.3) and,
+as a second speed grade of the same pins and function, at 1.25 GHz (run r033,
+see Speed grades). The ports,
 protocols and registers are specified in Chemung-SPGEMM interface, and the
 design and its budgets in Chemung-SPGEMM specification.
 
@@ -28,6 +30,43 @@ up. The hand-off views below are those of the revision. A chip that has
 placed release 1.2 takes release 1.3 without any change of its floorplan or
 routing, but must take its new netlist, timing views and scan chain
 description.
+
+Speed grades
+============
+
+The block comes in two speed grades of the same function, release 1.3's,
+with the same pins, pin order, outline, macro placement, power grid and bump
+points, and the same port budgets outside the block. Only the clock and the
+layout inside differ, so a chip floorplan and its pin routing serve either
+grade, and the grades are not interchangeable in timing views or netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Grade
+     - clk
+     - Memory part
+   * - 1.2 GHz
+     - 833 ps
+     - An HBM3E part at up to 9.6 Gb/s a pin (38.4 GB/s on the 32 DQ
+       of a pseudo-channel), release 1.3: metal revision 0x02 on release
+       1.2.
+   * - 1.25 GHz
+     - 800 ps
+     - An HBM3E part whose pins run at 10.0 Gb/s, 40.0 GB/s on the 32 DQ of a
+       pseudo-channel, which fills the 256-bit fill port at 1.25 GHz. A
+       layout of its own (``make GRADE=1250``, views in
+       ``build/grade-1250/handoff/``).
+
+The 1.25 GHz grade differs in its netlist, SPEF, GDS below the pins, Liberty
+views (built at 800 ps from ``constraints/spgemm_1250_handoff.sdc``), SDC by
+mode, power reports and scan chain lengths. Its FREEZE is an ordinary flop of
+its netlist, not a spare. The crossing and reset bounds of its SDC are 800 ps,
+one core period, as they are 833 ps in the 1.2 GHz grade. Its spare groups
+stand where its own placement put them. The pin order file and the LEF's pins
+are those of the 1.2 GHz grade, and ``make GRADE=1250 same-pins`` checks
+every pin of its layout against release 1.2's.
 
 Hand-off views
 ==============

@@ -1053,6 +1053,178 @@ under 400 ps, so that the wire from the far inputs of the level-two nodes and th
 root fits the rest of the cycle.
 
 
+Speed grade 1.25 GHz
+====================
+
+A memory part whose pins run at 10.0 Gb/s fills the 256-bit fill port at
+1.25 GHz, so the block has a second implementation at 800 ps. It has the
+function of metal revision 0x02 (the RTL with ``eco/rtl.patch``), the same
+pins, pin order, outline, macro plan, grid, spare rule and decap, and the same
+corner, derates, uncertainty and port budgets. Only the clk period changes,
+and with it the bounds of the clock-domain crossings and the resets, which are
+one core period (``constraints/spgemm_1250_func.sdc`` and
+``spgemm_1250_shift.sdc``). FREEZE is an ordinary flop of the grade's
+netlist, not a spare. ``make GRADE=1250`` builds the grade in
+``build/grade-1250``, and ``signoff/spgemm_1250.toml`` signs it off.
+
+Budgets at 800 ps
+-----------------
+
+Every budget of Timing budget loses 33 ps, and 31 ps of logic after the
+derate. A flop-to-flop path keeps about 640 ps for logic and wire, about 20
+gate levels. The delays outside the block stay as the statement of work gives
+them, so the inside budgets of the ports shrink by the same 31 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Ports
+     - Direction
+     - Inside at 833 ps
+     - Inside at 800 ps
+   * - B fill data and b_req_ready
+     - In
+     - about 310
+     - about 280
+   * - B request and b_fill_ready
+     - Out
+     - about 275
+     - about 245
+   * - A in data and valid
+     - In
+     - about 420
+     - about 390
+   * - a_in_ready
+     - Out
+     - about 390
+     - about 360
+   * - C out data and valid
+     - Out
+     - about 350
+     - about 320
+   * - c_out_ready
+     - In
+     - about 385
+     - about 355
+   * - thru_in
+     - In
+     - about 345
+     - about 315
+   * - thru_out
+     - Out
+     - about 310
+     - about 280
+
+The APB budgets stay, since pclk stays at 100 MHz, and so do the scan pins'
+40% of the shift period.
+
+The merge node's compare, select and head update must take under about 370 ps
+to leave the wire from the far node inputs its share. A bank read keeps about
+480 ps after the 240 ps clock-to-output, which carries the 10% derate of the
+typical-only view, and the early macro clock adds about 80 ps to it. The write
+and address paths give that lead up and keep about 550 ps.
+
+A clock gate's enable is due a setup time (about 55 ps at SS) before the
+gate's own clock, which the tree brings earlier than the registers' clock by
+the buffers below the gate. An enable from registers loses that lead from its
+cycle. An enable from an input port loses it from the port's inside budget.
+
+Reading the released layout at 800 ps
+-------------------------------------
+
+Timed with the grade's constraints on its sign-off parasitics, the release 1.3
+layout misses at SS in the functional mode alone, on five endpoints and by
+19.8 ps at most (run r031). TT, FF and the shift mode keep more than 60 ps.
+
+.. list-table:: Setup endpoints of the release 1.3 layout at 800 ps, SS (run r031)
+   :header-rows: 1
+   :widths: 38 16 14 32
+
+   * - Class
+     - Within 60 ps
+     - Failing
+     - Worst (ps)
+   * - B input ports
+     - 13
+     - 3
+     - -19.8, b_req_ready through two hold buffers
+   * - Pass-through
+     - 3
+     - 1
+     - -1.7, thru_in_valid into the valid gate
+   * - Leaf datapath
+     - 566
+     - 1
+     - -1.9, drain select into the multiplier
+   * - Merge node
+     - 178
+     - 0
+     - +14.2, the adder
+   * - Clock gate enables from registers
+     - 1
+     - 0
+     - +23.5
+   * - C input port
+     - 1
+     - 0
+     - +24.9
+   * - Macro writes
+     - 7
+     - 0
+     - +32.4
+   * - Macro reads
+     - 0
+     - 0
+     - none within 60 ps
+
+Levers
+------
+
+The classes give the levers, and what each can buy at SS.
+
+* Repair and sizing at 800 ps. The leaf datapath, the merge node and the B
+  port paths miss by tens of picoseconds at most, which the flow's repair
+  buys with sizing and faster threshold voltages when it is aimed at 800 ps.
+  SLVT may reach 32% of cells; faster cells on a path also thin its hold at
+  FF.
+* Hold padding. At 833 ps the padding of a port path sat ahead of its fan-out
+  (88 ps on b_req_ready). A layout of its own at 800 ps places the padding
+  with the tighter setup in view.
+* Useful skew at the gates. The pass-through's valid gate takes
+  ``thru_in_valid`` into its enable, and the tree clocks it 250 to 270 ps
+  ahead of the mean arrival that the port budget counts from. That leaves
+  about 35 ps for a path of 65 ps. The gate drives four registers, in the west
+  and the east fence, through a chain of buffers that crosses the die. After
+  the tree is built, a gate enabled from a port moves below the buffers of its
+  chain that stand beside it and drive a single buffer, and takes ICGx5 for
+  the wire that the last of them drove (``port_gates_down`` in
+  ``flow/settings_1250.tcl``). For the valid gate that is one BUFx16f, 21 ps
+  at SS. The registers keep their latency, since the cells below them stay.
+  Moving the gate further, to the buffers in the middle of the die, took its
+  enable wire across the die or left the gate to drive the crossing wire.
+* Placement. The B ports sit on the north edge beside the request arbiter and
+  the fill router, and the pass-through fences hold their paths at the pins.
+  The grade keeps the release's floorplan.
+
+The grade makes no RTL change. A registered enable would take the port off the
+valid gate's path, and is left to the RTL.
+
+Result
+------
+
+The grade's own layout signs off at 800 ps (run r033). Its worst setup slack is
++17.9 ps at SS, inside a leaf's multiplier, and its worst hold slack +1.1 ps at
+FF, on a scan hop. The valid gate's clock comes 21 ps later than the tree put
+it. Repair at 800 ps met the paths with LVT sizing first, so SLVT is 5.4% of
+cells against 6.0% at 1.2 GHz, and the grade holds 3,887 hold buffers against
+release 1.2's 4,450, 2,294 of them in the port class. Standard-cell power at
+full load is 28.2 mW at TT, with idle at 9.3% and two leaves at 41.7% of it,
+and the static drop is 1.64% on the worst rail. The pins, macros, outline and
+grid are release 1.2's, and the spare rule places 99 groups on the grade's
+placement.
+
+
 Cell, area and power budget
 ===========================
 
