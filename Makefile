@@ -253,6 +253,7 @@ $(BUILD)/signoff/passed: $(STAMPS)/signoff
 	python3 scripts/bump_sources.py $(FINAL_DEF) $(BUILD)/drop-sources/sources.toml
 	@cmp -s $(BUILD)/drop-sources/sources.toml $(DROP_SOURCES) || { echo "$(DROP_SOURCES) does not match this layout: run make power-sources"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	@mkdir -p $(@D)
 	touch $@
 
 signoff-ci: $(BUILD)/signoff-ci/passed
