@@ -107,5 +107,12 @@ project's own bench runs, which sign-off's mutant check cannot run.
 Sign-off's rtl check proved the grade's netlist against the patched RTL
 but for 541 of 87,745 compare points, which rest on 20,000 random cycles.
 
+The make step that marks the sign-off as passed failed after the verdict,
+on a missing folder (``build/grade-1250/signoff``); this was found in run
+r034 and mended in commit 3bb6d34.
+
+``runs/grade_1250_routed.png`` is the grade's routed layout (``make GRADE=1250
+routed-picture``).
+
 Not run: the release bars (``--release``), which need the recorded figures;
 that is the release run.

@@ -358,3 +358,13 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - 38,963 (cells 16,663, macros 22,300)
      - r033_grade_signoff.rst
+   * - r034
+     - 7
+     - make release of 447b6dd on all three configurations: SIGNOFF PASS for each and 46 own checks passed; the step after the grade's verdict failed on a missing folder
+     - +10.5 (1.2 GHz ECO), +17.9 (1.25 GHz) at sign-off
+     - 0
+     - +3.2 and +1.1 at sign-off
+     - 0 (incremental)
+     - 0
+     - as r030 and r033
+     - r034_release_1_4_attempt.rst

@@ -45,13 +45,20 @@ The records are in `runs/`.
 | placed cells | about 85,000 | 93,956 placed and 1,938 spares; 103,727 after the tree and hold repair | 101,096 after the tree and hold repair, 1,881 spares among them |
 | outline | aspect 1.5, 62% starting utilization | die 303.43 x 203.85 um (61,853 um2) | the same |
 | hand-off views read back | LEF routes, Liberty matches the block | pass | pass |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars | SIGNOFF PASS without the release bars (r033, which recorded its figures) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars (r034), not yet released |
 
 The statement's 18 SRAM macros are the count at eight leaves; seven leaves came nearest the planned 85,000
 placed cells (runs r001 to r003), and the placed count grew beyond it with the read buffer of run r004 and a
 buffer at every port. LEAVES was not changed for either.
 
 ## Releases
+
+Release 1.4 adds the 1.25 GHz grade beside release 1.3, which stays as released, and is not yet made. Run
+r034, `make release` of commit 447b6dd in a clean checkout, rebuilt release 1.2's and the ECO's final DEFs
+byte for byte and the grade's as in run r033, and gave SIGNOFF PASS under the release bars with every record
+figure compared for all three configurations, and 46 of 46 own checks passed. The make step after the
+grade's verdict then failed on a missing folder, which commit 3bb6d34 mends, so the release waits for one
+uninterrupted `make release` of the mended commit.
 
 Release 1.3 is commit 968078f (run r030), the 1.2 GHz grade. It adds CTRL.FREEZE and ID version 0x02 to
 release 1.2 as metal revision 0x02, in metal and vias up to M5 on 16 spare cells, with every cell where
