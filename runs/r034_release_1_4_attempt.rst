@@ -45,3 +45,8 @@ grade. The eco paths held +45.0 ps of hold or more.
 The whole run, with the own checks beside the sign-offs, took 151 minutes,
 against about 105 minutes for release 1.1's configuration alone with the
 checks after its sign-off.
+
+Continuous integration was run dry twice, each in a fresh clone with an empty
+environment and ``HOME`` (``.ci/run``): commit 6810c5c passed its 21 steps,
+with the grade's 13 steps beside them, in 23.1 minutes, and commit 3bb6d34
+the same in 19.6 minutes.
