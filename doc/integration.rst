@@ -7,8 +7,8 @@ accelerator's engines. It takes A rows from an A source, fetches B rows from a
 fetch unit, sends C rows to a C sink, is configured over APB4 and carries the
 west neighbour's result bus through to the east. The die is 303.426 x
 203.850 um, and the block is signed off at 1.2 GHz (run r030, release 1.3) and,
-as a second speed grade of the same pins and function, at 1.25 GHz (run r033,
-see Speed grades). The ports,
+as a second speed grade of the same pins and function, at 1.25 GHz (run r035,
+release 1.4, see Speed grades). The ports,
 protocols and registers are specified in Chemung-SPGEMM interface, and the
 design and its budgets in Chemung-SPGEMM specification.
 
@@ -55,8 +55,8 @@ grade, and the grades are not interchangeable in timing views or netlists.
    * - 1.25 GHz
      - 800 ps
      - An HBM3E part whose pins run at 10.0 Gb/s, 40.0 GB/s on the 32 DQ of a
-       pseudo-channel, which fills the 256-bit fill port at 1.25 GHz. A
-       layout of its own (``make GRADE=1250``, views in
+       pseudo-channel, which fills the 256-bit fill port at 1.25 GHz.
+       Release 1.4: a layout of its own (``make GRADE=1250``, views in
        ``build/grade-1250/handoff/``).
 
 The 1.25 GHz grade differs in its netlist, SPEF, GDS below the pins, Liberty

@@ -368,3 +368,13 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - as r030 and r033
      - r034_release_1_4_attempt.rst
+   * - r035
+     - 7
+     - release 1.4: make release of 27b3975 on all three configurations, SIGNOFF PASS for each, 46 own checks passed, SIGNOFF STEPS PASS
+     - +10.5 (1.2 GHz ECO), +17.9 (1.25 GHz) at sign-off
+     - 0
+     - +3.2 and +1.1 at sign-off
+     - 0 (incremental)
+     - 0
+     - as r030 and r033
+     - r035_release_1_4.rst

@@ -7,18 +7,20 @@ index, adding equal indices in FP32. The root emits each C row sorted with uniqu
 flat ASAP7 macro with two bank SRAMs per leaf, an A queue and a C FIFO, an APB4 register block and a 512-bit
 pass-through bus for the neighbouring engine. It comes in two speed grades with the same function, pins and
 outline: 1.2 GHz, which is release 1.3 (metal revision 0x02 on release 1.2), and 1.25 GHz, a layout of its
-own at 800 ps for memory parts at 10.0 Gb/s a pin (Chemung-SPGEMM integration notes, Speed grades).
+own at 800 ps for memory parts at 10.0 Gb/s a pin (Chemung-SPGEMM integration notes, Speed grades). Release
+1.4 holds both.
 
 ![routed layout](runs/routed.png)
 
 ## Targets and results
 
-The 1.2 GHz column is release 1.3 as released: run r030, `make release` on commit 968078f, on the layout of
-metal revision 0x02 unless a cell names release 1.2's. The 1.25 GHz column is run r033, the grade's whole
-sign-off and own checks on commit e40f55d; the grade's layout has not changed since. Both use LEAVES = 7.
-The records are in `runs/`.
+Both columns are release 1.4, run r035: `make release` of commit 27b3975 in a clean checkout, which rebuilt
+every layout and gave the same sign-off and own-check figures as runs r030 (release 1.3, commit 968078f) and
+r033 (the grade's first whole sign-off, commit e40f55d); each column head names both runs.
+The 1.2 GHz column is the layout of metal revision 0x02 unless a cell names release 1.2's. Both use
+LEAVES = 7. The records are in `runs/`.
 
-| target | limit | 1.2 GHz (r030) | 1.25 GHz (r033) |
+| target | limit | 1.2 GHz (r030, r035) | 1.25 GHz (r033, r035) |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 833 ps, 800 ps | worst setup slack +10.5 ps, both modes at SS, TT and FF, extracted | +17.9 ps |
 | hold at SS, TT and FF, 8 ps uncertainty | met | +3.2 ps (FF) | +1.1 ps (FF, a scan hop) |
@@ -45,7 +47,7 @@ The records are in `runs/`.
 | placed cells | about 85,000 | 93,956 placed and 1,938 spares; 103,727 after the tree and hold repair | 101,096 after the tree and hold repair, 1,881 spares among them |
 | outline | aspect 1.5, 62% starting utilization | die 303.43 x 203.85 um (61,853 um2) | the same |
 | hand-off views read back | LEF routes, Liberty matches the block | pass | pass |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars (r034), not yet released |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars, released as 1.4 |
 
 The statement's 18 SRAM macros are the count at eight leaves; seven leaves came nearest the planned 85,000
 placed cells (runs r001 to r003), and the placed count grew beyond it with the read buffer of run r004 and a
@@ -53,12 +55,13 @@ buffer at every port. LEAVES was not changed for either.
 
 ## Releases
 
-Release 1.4 adds the 1.25 GHz grade beside release 1.3, which stays as released, and is not yet made. Run
-r034, `make release` of commit 447b6dd in a clean checkout, rebuilt release 1.2's and the ECO's final DEFs
-byte for byte and the grade's as in run r033, and gave SIGNOFF PASS under the release bars with every record
-figure compared for all three configurations, and 46 of 46 own checks passed. The make step after the
-grade's verdict then failed on a missing folder, which commit 3bb6d34 mends, so the release waits for one
-uninterrupted `make release` of the mended commit.
+Release 1.4 is commit 27b3975 (run r035). It adds the 1.25 GHz grade beside release 1.3, which stays as
+released. One uninterrupted `make release` of it in a clean checkout rebuilt release 1.2's and the ECO's
+final DEFs byte for byte and the grade's as in run r033, gave SIGNOFF PASS under the release bars for all
+three configurations with every record figure compared, passed 46 of 46 own checks and ended SIGNOFF STEPS
+PASS, in 150 minutes. Run r034, of commit 447b6dd, had passed the same sign-offs and then failed on a
+missing folder, mended in commit 3bb6d34. From commit 3328e5b, `released-defs` also checks the grade's final
+DEF against release 1.4's.
 
 Release 1.3 is commit 968078f (run r030), the 1.2 GHz grade. It adds CTRL.FREEZE and ID version 0x02 to
 release 1.2 as metal revision 0x02, in metal and vias up to M5 on 16 spare cells, with every cell where
@@ -77,7 +80,8 @@ Release 1.0 is commit dc6ece8 (run r018), the first signed-off layout at 1.2 GHz
 The 1.25 GHz grade (runs r031 to r033) implements release 1.3's function anew at 800 ps. Timed at 800 ps,
 the release 1.3 layout misses by 19.8 ps on five endpoints (run r031). The grade's own layout moves the
 pass-through's valid gate below the buffer beside it in the tree and takes every pin from release 1.2
-(run r032), and signs off (run r033). `make GRADE=1250` builds it in `build/grade-1250`.
+(run r032), signs off (run r033) and is released in release 1.4 (run r035). `make GRADE=1250` builds it in
+`build/grade-1250`.
 
 ## Open and estimates
 
