@@ -66,5 +66,7 @@ The own checks built and read back the hand-off views of both grades: those
 of release 1.3's layout in ``build/handoff/`` and the grade's in
 ``build/grade-1250/handoff/``.
 
-Not in this run: continuous integration's ``make test``, whose dry runs are in
-run r034.
+Not in this run: continuous integration's ``make test``. It was run dry on
+commit 5fa7386, which records this run, in a fresh clone with an empty
+environment and ``HOME`` (``.ci/run``): 21 steps passed, with the grade's 13
+steps beside them, in 17.1 minutes.
