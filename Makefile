@@ -15,8 +15,10 @@ BENCH_FILES := $(DESIGN_JSON) $(shell find tb tests/cases -type f 2>/dev/null | 
 PATCHES := eco/rtl.patch eco/tb.patch eco/tb_gating.patch
 FLOW_SETTINGS := flow/settings.tcl
 
-# GRADE=1250 builds the 1.25 GHz speed grade in a build folder of its own
+# GRADE=1250 builds the 1.25 GHz speed grade and DERIVATIVE=leaves8 the
+# eight-leaf derivative, each in a build folder of its own
 -include flow/grade.mk
+-include flow/leaves8.mk
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -31,11 +33,11 @@ export SHIFT_SDC_FILE := $(SDC_SHIFT)
 include tools/tools.mk
 export FLOW_THREADS := $(THREADS)
 -include flow/flow.mk
-ifndef GRADE
+ifndef DERIVED_SRC
 -include flow/metal_eco.mk
 endif
 -include flow/route.mk
-ifndef GRADE
+ifndef DERIVED_SRC
 -include flow/metal_eco_checks.mk
 endif
 -include flow/grade_rules.mk
@@ -167,12 +169,14 @@ OWN_CHECKS ?= xcheck xcheck-synth thru-latency check-layout scan-check check-cha
 GRADE_OWN_CHECKS = sim gating-faults same-pins $(OWN_CHECKS)
 
 # steps of make signoff and make test: a step grade-1250/TARGET makes TARGET
-# of the 1.25 GHz speed grade
+# of the 1.25 GHz speed grade, and leaves8/TARGET that of the eight-leaf
+# derivative
 define run_steps
 	@passed=0; failed=0; \
 	for step in $(1); do \
 	  echo "== $$step"; \
-	  case $$step in grade-1250/*) target="GRADE=1250 $${step#grade-1250/}" ;; *) target=$$step ;; esac; \
+	  case $$step in grade-1250/*) target="GRADE=1250 $${step#grade-1250/}" ;; \
+    leaves8/*) target="DERIVATIVE=leaves8 $${step#leaves8/}" ;; *) target=$$step ;; esac; \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "$(2): $$passed passed, $$failed failed"; \
@@ -182,7 +186,7 @@ endef
 # Sign-offs run one at a time: this configuration's, the ECO's and the speed
 # grade's. The project's own checks of all three run beside them in a make of
 # their own, once the layouts that both read are built.
-SIGNOFF_INPUTS ?= synth route gds eco-src eco-synth eco grade-1250/grade-src grade-1250/synth grade-1250/route grade-1250/gds
+SIGNOFF_INPUTS ?= synth route gds eco-src eco-synth eco grade-1250/derived-src grade-1250/synth grade-1250/route grade-1250/gds
 SIGNOFF_RUNS ?= released-defs signoff-run eco-signoff-run eco-paths grade-1250/signoff-run
 SIGNOFF_CHECKS ?= $(OWN_CHECKS) $(filter-out eco-paths,$(ECO_OWN_CHECKS)) $(addprefix grade-1250/,$(GRADE_OWN_CHECKS))
 SIGNOFF_CHECKS_LOG := $(BUILD)/signoff-checks.log

@@ -4,15 +4,15 @@ ifeq ($(GRADE),1250)
 FROZEN_RTL := $(RTL)
 FROZEN_DESIGN_JSON := $(DESIGN_JSON)
 BUILD := build/grade-1250
-GRADE_SRC := $(BUILD)/src
-GRADE_PERIOD_NS := 0.800
-RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(FROZEN_RTL))
-DESIGN_JSON := $(GRADE_SRC)/design.json
-BENCH_FILES = $(DESIGN_JSON) $(shell find $(GRADE_SRC)/tb tests/cases -type f 2>/dev/null | sort)
-XCHECK_BENCH := $(GRADE_SRC)/tb/spgemm_xcheck_tb.sv
-SCAN_BENCH := $(GRADE_SRC)/tb/spgemm_scan_tb.sv
-POWER_BENCH_DIR := $(GRADE_SRC)/tb
-PATCHED_SRC := $(GRADE_SRC)
+DERIVED_SRC := $(BUILD)/src
+DERIVED_PERIOD_NS := 0.800
+RTL := $(patsubst rtl/%,$(DERIVED_SRC)/rtl/%,$(FROZEN_RTL))
+DESIGN_JSON := $(DERIVED_SRC)/design.json
+BENCH_FILES = $(DESIGN_JSON) $(shell find $(DERIVED_SRC)/tb tests/cases -type f 2>/dev/null | sort)
+XCHECK_BENCH := $(DERIVED_SRC)/tb/spgemm_xcheck_tb.sv
+SCAN_BENCH := $(DERIVED_SRC)/tb/spgemm_scan_tb.sv
+POWER_BENCH_DIR := $(DERIVED_SRC)/tb
+PATCHED_SRC := $(DERIVED_SRC)
 PATCHED_DIR := $(BUILD)
 PATCHED_DESIGN_JSON := $(DESIGN_JSON)
 BENCH_EXTRA = $(GATING_CHECK)
@@ -33,9 +33,9 @@ FLOW_SETTINGS += $(GRADE_SETTINGS) flow/released_pins.def
 
 # The grade's own steps. Its continuous integration runs the flow through
 # detailed routing, with the equivalence proofs.
-SIGNOFF_INPUTS := grade-src synth route gds
+SIGNOFF_INPUTS := derived-src synth route gds
 SIGNOFF_RUNS := signoff-run
 SIGNOFF_CHECKS = $(GRADE_OWN_CHECKS)
-TEST_STEPS := grade-src sim gating-faults synth equiv place early check-floorplan route same-pins signoff-route equiv-route check-layout
+TEST_STEPS := derived-src sim gating-faults synth equiv place early check-floorplan route same-pins signoff-route equiv-route check-layout
 TEST_BESIDE :=
 endif
