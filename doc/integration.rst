@@ -17,6 +17,11 @@ hold at most seven nonzeros. Longer rows must be split upstream, and their
 partial C rows returned as B rows. A longer row that reaches the block keeps its
 first seven nonzeros and is reported as an error.
 
+The order of addition follows the tree and therefore depends on LEAVES, which
+ID[7:0] (LL) reports. An eight-leaf derivative can give another sum for a row of
+three or more nonzeros. Products 1.0, 2\ :sup:`24` and -2\ :sup:`24` in one
+column give 1.0 at seven leaves and +0 at eight.
+
 
 Revisions
 =========

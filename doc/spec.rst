@@ -153,6 +153,14 @@ leaves sit one level nearer the root than others, and the order of addition
 still follows the heap positions. With seven leaves, leaf 0 (position 6) feeds
 node 2 beside node 5.
 
+The grouping of a column's sum therefore changes with LEAVES, which the ID
+register reports in its LL field, and a row of three or more nonzeros can give
+another result at eight leaves than at seven. The products p0, p1 and p2 of a
+row of three nonzeros are added as (p1 + p2) + p0 with seven leaves and as
+(p0 + p1) + p2 with eight. For products 1.0, 2\ :sup:`24` and -2\ :sup:`24` in
+one column, seven leaves give 1.0 (0x3F800000). Eight leaves give +0
+(0x00000000), because 1.0 + 2\ :sup:`24` rounds to 2\ :sup:`24`.
+
 Every row leaves each leaf as its elements followed by one end token, and an
 empty task gives the end token alone. A node compares 33-bit keys formed from the
 end flag above the index, so an end token sorts after every element. The smaller

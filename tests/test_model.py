@@ -429,6 +429,14 @@ def test_row_sums_follow_the_leaf_numbers():
         assert result.beats == [(0, evaluate(EXPECTED_SHAPES[leaves], values), 1)]
 
 
+@pytest.mark.parametrize("leaves, expected", [(7, ONE), (8, 0x00000000)])
+def test_three_nonzeros_add_in_tree_order(leaves, expected):
+    # seven leaves add (v1 + v2) + v0, eight leaves (v0 + v1) + v2
+    b_rows = {0: [(3, ONE)], 1: [(3, bits(2.0 ** 24))], 2: [(3, bits(-(2.0 ** 24)))]}
+    beats = [(0, ONE, 0), (1, ONE, 0), (2, ONE, 1)]
+    assert model.run(leaves, beats, b_rows).beats == [(3, expected, 1)]
+
+
 # merging
 
 def test_merge_interleaves_and_adds():
