@@ -33,6 +33,9 @@ set back_to_back_gap 0.0
 # row apart.
 set bank_row_gap 0.27
 set min_channel 16.0
+# least distance from an M5 track to a register file's pin column, as at
+# release 1.2
+set pin_track_clearance 0.006
 
 # bank slot of each leaf as {row channel}, rows counted from the south and
 # channels from the west; slot {2 1} holds the A queue and its neighbours
