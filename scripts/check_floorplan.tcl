@@ -86,6 +86,9 @@ foreach inst $macros {
 verdict macro [expr {[llength $macros] > 0 && [llength $turned] == 0}] \
   "[llength $macros] macros, [llength $turned] unfixed or turned [lrange $turned 0 2]"
 
+# A bank faces its partner across one channel. Any facing bank further off
+# than a bank's width beyond the narrowest channel lies across another one.
+set bank_width [um [[[ord::get_db] findMaster $bank_master] getWidth]]
 set gaps {}
 set strays {}
 foreach inst $banks {
@@ -105,7 +108,7 @@ foreach inst $banks {
   }
   set gap [expr {[llength $facing] > 0 ? [tcl::mathfunc::min {*}$facing] : 0}]
   lappend gaps $gap
-  if {$gap < $min_channel || $gap >= 2 * $min_channel} {
+  if {$gap < $min_channel || $gap >= $min_channel + $bank_width} {
     lappend strays [format "%s %.2f um" [$inst getName] $gap]
   }
 }
