@@ -165,7 +165,9 @@ $(BUILD)/check-floorplan/passed: $(STAMPS)/check-floorplan
 # sign-off of the whole level, then the project's own checks of the targets
 # that sign-off does not measure
 OWN_CHECKS ?= xcheck xcheck-synth thru-latency check-layout scan-check check-chains scan-sim chain-faults spare-faults equiv-route power decap-estimate handoff handoff-readback hold-count
-# the speed grade's own checks add the bench on its patched sources
+# the speed grade's and the derivative's own checks add the bench on their
+# patched sources, and the grade's the pins of release 1.2
+DERIVATIVE_OWN_CHECKS = sim gating-faults $(OWN_CHECKS)
 GRADE_OWN_CHECKS = sim gating-faults same-pins $(OWN_CHECKS)
 
 # steps of make signoff and make test: a step grade-1250/TARGET makes TARGET
@@ -183,12 +185,15 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-# Sign-offs run one at a time: this configuration's, the ECO's and the speed
-# grade's. The project's own checks of all three run beside them in a make of
-# their own, once the layouts that both read are built.
-SIGNOFF_INPUTS ?= synth route gds eco-src eco-synth eco grade-1250/derived-src grade-1250/synth grade-1250/route grade-1250/gds
-SIGNOFF_RUNS ?= released-defs signoff-run eco-signoff-run eco-paths grade-1250/signoff-run
-SIGNOFF_CHECKS ?= $(OWN_CHECKS) $(filter-out eco-paths,$(ECO_OWN_CHECKS)) $(addprefix grade-1250/,$(GRADE_OWN_CHECKS))
+# Sign-offs run one at a time: this configuration's, the ECO's, the speed
+# grade's and the derivative's. The project's own checks of all four run
+# beside them in a make of their own, once the layouts that both read are
+# built.
+SIGNOFF_INPUTS ?= synth route gds eco-src eco-synth eco grade-1250/derived-src grade-1250/synth grade-1250/route grade-1250/gds \
+  leaves8/derived-src leaves8/synth leaves8/route leaves8/gds
+SIGNOFF_RUNS ?= released-defs signoff-run eco-signoff-run eco-paths grade-1250/signoff-run leaves8/signoff-run
+SIGNOFF_CHECKS ?= $(OWN_CHECKS) $(filter-out eco-paths,$(ECO_OWN_CHECKS)) $(addprefix grade-1250/,$(GRADE_OWN_CHECKS)) \
+  $(addprefix leaves8/,$(DERIVATIVE_OWN_CHECKS))
 SIGNOFF_CHECKS_LOG := $(BUILD)/signoff-checks.log
 
 # The released layouts are rebuilt byte for byte: the final DEF of release
@@ -297,21 +302,25 @@ model:
 
 # Every step runs, so that one failure does not hide the next, and the run
 # ends with a count of steps passed and failed.
-# The speed grade's steps run beside the others, in a make of their own.
-TEST_BESIDE ?= grade-1250
-TEST_BESIDE_LOG := $(BUILD)/grade-1250-test.log
+# The speed grade's and the derivative's steps run beside the others, each in
+# a make of its own.
+TEST_BESIDE ?= grade-1250 leaves8
 
 test:
 	@mkdir -p $(BUILD)
-	@if [ -n "$(TEST_BESIDE)" ]; then $(MAKE) --no-print-directory GRADE=1250 test > $(TEST_BESIDE_LOG) 2>&1 & echo $$! > $(BUILD)/test-beside.pid; fi
+	@for beside in $(TEST_BESIDE); do \
+	  case $$beside in grade-1250) target=GRADE=1250 ;; *) target=DERIVATIVE=$$beside ;; esac; \
+	  $(MAKE) --no-print-directory $$target test > $(BUILD)/$$beside-test.log 2>&1 & echo $$! > $(BUILD)/$$beside-test.pid; \
+	done
 	@status=0; $(MAKE) --no-print-directory test-steps || status=1; \
-	if [ -n "$(TEST_BESIDE)" ]; then \
-	  echo "== $(TEST_BESIDE), run beside the steps above, log in $(TEST_BESIDE_LOG)"; \
-	  pid=$$(cat $(BUILD)/test-beside.pid); \
+	for beside in $(TEST_BESIDE); do \
+	  log=$(BUILD)/$$beside-test.log; \
+	  echo "== $$beside, run beside the steps above, log in $$log"; \
+	  pid=$$(cat $(BUILD)/$$beside-test.pid); \
 	  while kill -0 $$pid 2>/dev/null; do sleep 10; done; \
-	  grep -h '^== \|^FAILED\|^steps' $(TEST_BESIDE_LOG); \
-	  tail -n 1 $(TEST_BESIDE_LOG) | grep -q '^steps: .* 0 failed$$' || { echo "FAILED: $(TEST_BESIDE)"; status=1; }; \
-	fi; \
+	  grep -h '^== \|^FAILED\|^steps' $$log; \
+	  tail -n 1 $$log | grep -q '^steps: .* 0 failed$$' || { echo "FAILED: $$beside"; status=1; }; \
+	done; \
 	test $$status -eq 0
 
 .PHONY: test-steps

@@ -33,7 +33,7 @@ FLOW_SETTINGS += $(GRADE_SETTINGS)
 # through detailed routing, with the equivalence proofs.
 SIGNOFF_INPUTS := derived-src synth route gds
 SIGNOFF_RUNS := signoff-run
-SIGNOFF_CHECKS = $(GRADE_OWN_CHECKS)
+SIGNOFF_CHECKS = $(DERIVATIVE_OWN_CHECKS)
 TEST_STEPS := derived-src synth equiv place early check-floorplan route signoff-route equiv-route check-layout
 TEST_BESIDE :=
 endif
