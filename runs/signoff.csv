@@ -99,3 +99,36 @@ spgemm_eco,setup_slack_ns,0.010253
 spgemm_eco,synth_cells,82306
 spgemm_eco,timed_endpoints,148665
 spgemm_eco,wire_length_um,1.03125e+06
+spgemm_leaves8,bench_cycles,44120
+spgemm_leaves8,bench_idle_end_ns,9919
+spgemm_leaves8,bench_idle_start_ns,1589
+spgemm_leaves8,bench_partial_end_ns,36239
+spgemm_leaves8,bench_partial_row_period_cycles,167
+spgemm_leaves8,bench_partial_start_ns,391
+spgemm_leaves8,bench_rate_one_nonzero_pct,85
+spgemm_leaves8,bench_rate_root_equal_pct,90
+spgemm_leaves8,bench_rate_root_equal_steady_pct,100
+spgemm_leaves8,bench_rate_shared_pct,66
+spgemm_leaves8,bench_rate_short_rows_pct,90
+spgemm_leaves8,bench_rate_single_1000_pct,94
+spgemm_leaves8,bench_rate_single_1000_steady_pct,100
+spgemm_leaves8,bench_rate_single_6400_pct,99
+spgemm_leaves8,bench_rate_single_6400_steady_pct,100
+spgemm_leaves8,bench_rate_two_nonzeros_pct,91
+spgemm_leaves8,bench_root_rate_pct,98
+spgemm_leaves8,bench_thru_latency_cycles,3
+spgemm_leaves8,bench_workload_end_ns,36242
+spgemm_leaves8,bench_workload_start_ns,403
+spgemm_leaves8,cell_area_um2,19162.6
+spgemm_leaves8,core_area_um2,67842.8
+spgemm_leaves8,die_area_um2,70158.1
+spgemm_leaves8,excepted_endpoints,968
+spgemm_leaves8,exceptions,17
+spgemm_leaves8,hold_slack_ns,0.001554
+spgemm_leaves8,max_delays_ns,0.833
+spgemm_leaves8,period_ns,0.833
+spgemm_leaves8,power_mw,128.078
+spgemm_leaves8,setup_slack_ns,0.0352
+spgemm_leaves8,synth_cells,93756
+spgemm_leaves8,timed_endpoints,168556
+spgemm_leaves8,wire_length_um,1.14153e+06
