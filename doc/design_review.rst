@@ -2,10 +2,11 @@
 Chemung-SPGEMM design review
 ============================
 
-The table keeps the findings of the Chemung-SPGEMM design review (R1 to R12) and
-of the second review of the plan (S1 to S4), the findings of the review of
-the signed-off layouts and their releases (C1 to C6), and those of the 1.25 GHz
-speed grade (G1 to G8). Each row gives the failing case, its
+The table keeps the findings of the Chemung-SPGEMM design review (R1 to R15,
+R13 to R15 on the eight-leaf derivative) and of the second review of the plan
+(S1 to S4), the findings of the review of the signed-off layouts and their
+releases (C1 to C6), those of the 1.25 GHz speed grade (G1 to G8) and the
+hazards of the eight-leaf derivative (L1 to L6). Each row gives the failing case, its
 severity, the fix now in the design or the reason for none, and the test or run
 that covers it. Tests are runs of the top-level testbench, named by their
 ``test`` argument, and runs of the flow are named by their records. A finding
@@ -158,6 +159,42 @@ stays open until its test or run exists and passes, and is then closed.
        a lead of 58 to 90 ps at FF. The final stage prints every lead on the
        extracted wires and stops the flow under 50 ps (runs r009 to r011), and
        sign-off's slack check holds hold at FF on every macro input.
+     - Closed
+   * - R13
+     - The south strip of the eight-leaf outline was estimated to start at
+       62.4%, above the 60% limit, once leaf 7 takes the north-east slot into
+       which about 2,000 um\ :sup:`2` of cells spilled at seven leaves.
+     - Medium
+     - The cells in the released north-east slot are counted (12,288 cells of
+       1,992 um\ :sup:`2` in release 1.2's placed DEF), and every region of
+       the derivative is tabled at the start of placement. The south strip
+       starts at 48.6%, since its cells take 9,855 um\ :sup:`2`, not the
+       estimated 12,700, so no overflow region is needed.
+     - Run r036 (region table of the derivative's first placement, every
+       region at 48.6% or less); ``make DERIVATIVE=leaves8 check-floorplan``
+     - Closed
+   * - R14
+     - Two more banks and a leaf raise power by about 13%, not 10%, on 13.5%
+       more area, and the drop follows the densest region.
+     - Low
+     - The plan states the rise from the derivative's own sign-off: 128.08 mW
+       against 116.09 mW (10.3%) on 13.4% more die area, with its own drop
+       feed points.
+     - Sign-off's power and ir checks of the derivative (1.57% on the worst
+       rail); run r037
+     - Closed
+   * - R15
+     - The heap puts leaf i at position LEAVES - 1 + i, so a row of three
+       nonzeros sums as (v1 + v2) + v0 at seven leaves and (v0 + v1) + v2 at
+       eight. Products 1.0, 2\ :sup:`24` and -2\ :sup:`24` give 1.0 at seven
+       leaves and +0 at eight, and each product matches its own model.
+     - Low
+     - The specification (Merge tree) and the integration notes state that the
+       order of addition follows the tree of the product's LEAVES, which the
+       ID register's LL field reports.
+     - The model test ``test_three_nonzeros_add_in_tree_order`` at LEAVES 7
+       and 8, each against its own result (seen to fail with the results
+       swapped)
      - Closed
    * - S1
      - rst_n of this engine is asserted while its west neighbour sends results.
@@ -390,4 +427,62 @@ stays open until its test or run exists and passes, and is then closed.
        check); ``make gating-faults`` and ``make GRADE=1250 gating-faults``
        (every run fails with each of the three terms held at 1). Sign-off's
        mutant check still lists the three as survivors
+     - Closed
+   * - L1
+     - The south strip holds the multipliers, links, merge nodes, C FIFO and
+       registers of eight leaves, and could start above 60%.
+     - Medium
+     - The outline follows the sizing rule on the derivative's own netlist,
+       and the region table is printed at the start of placement, where the
+       flow stops above 60%.
+     - Run r036 (south strip 48.6% at the start, 43.3% as placed)
+     - Closed
+   * - L2
+     - The root's inputs come from level-two nodes further apart on the wider
+       die, and could fail setup.
+     - Medium
+     - Placement puts the level-one nodes below their leaf pairs and the root
+       beside the C out pins.
+     - Sign-off's slack check of the derivative; the class read of run r037
+       (no path between nodes within 60 ps of failing at SS)
+     - Closed
+   * - L3
+     - The fill bus fans out to 16 banks, a bank column further east on the
+       top macro row, while the pass-through crosses the lower two macro rows
+       on M6.
+     - Medium
+     - The fill bus keeps the top row and the pass-through the lower two, on
+       the released layers.
+     - Sign-off's routing and slack checks of the derivative (0 router
+       markers, macro writes +50.8 ps at SS in the class read); run r037
+     - Closed
+   * - L4
+     - Hold at FF is thin in the released block (3.2 ps), and the wider tree
+       of the derivative could leave scan hops short.
+     - High
+     - The pass-through's valid gate moves below its buffer after the tree, as
+       in the grade, which left the repairs room for hold.
+     - Sign-off's slack check of the derivative (hold +1.6 ps at FF, 18
+       endpoints short before the move); ``make DERIVATIVE=leaves8
+       hold-count``; run r037
+     - Closed
+   * - L5
+     - The spare groups stand on the derivative's own placement, and a cell
+       could lie beyond 25 um of a complete group.
+     - Medium
+     - The spare stage places its groups by the released rule (115 groups).
+     - ``make DERIVATIVE=leaves8 check-chains`` (farthest cell 22.95 um);
+       ``make DERIVATIVE=leaves8 spare-faults``; run r037
+     - Closed
+   * - L6
+     - The derivative's edges are longer, so its pins cannot be release 1.2's,
+       and an engine of one product cannot abut one of the other.
+     - Medium
+     - The pins follow the released rules on the derivative's edges, the
+       pass-through pairs in bit order level with the lower two macro rows,
+       13.248 um higher than at seven leaves. The hand-off holds a pin order
+       file of its own, and the integration notes say that only engines of
+       one product abut.
+     - ``make DERIVATIVE=leaves8 check-floorplan`` (513 twins, 0 apart);
+       ``make DERIVATIVE=leaves8 handoff-readback``; run r037
      - Closed

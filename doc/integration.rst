@@ -15,11 +15,12 @@ design and its budgets in Chemung-SPGEMM specification.
 The merge tree has seven leaves, which the ID register reports, so an A row may
 hold at most seven nonzeros. Longer rows must be split upstream, and their
 partial C rows returned as B rows. A longer row that reaches the block keeps its
-first seven nonzeros and is reported as an error.
+first seven nonzeros and is reported as an error. An eight-leaf derivative
+takes rows of up to eight nonzeros (see Eight-leaf derivative).
 
 The order of addition follows the tree and therefore depends on LEAVES, which
-ID[7:0] (LL) reports. An eight-leaf derivative can give another sum for a row of
-three or more nonzeros. Products 1.0, 2\ :sup:`24` and -2\ :sup:`24` in one
+ID[7:0] (LL) reports. The eight-leaf derivative can give another sum for a row
+of three or more nonzeros. Products 1.0, 2\ :sup:`24` and -2\ :sup:`24` in one
 column give 1.0 at seven leaves and +0 at eight.
 
 
@@ -72,6 +73,55 @@ one core period, as they are 833 ps in the 1.2 GHz grade. Its spare groups
 stand where its own placement put them. The pin order file and the LEF's pins
 are those of the 1.2 GHz grade, and ``make GRADE=1250 same-pins`` checks
 every pin of its layout against release 1.2's.
+
+Eight-leaf derivative
+=====================
+
+The derivative is the function of release 1.3 with a merge tree of eight
+leaves and 16 banks, on an outline of its own. It suits an accelerator whose
+splitter cuts A rows at eight nonzeros, since those rows then go in whole and
+no partial C rows come back as B fragments. It has the same clocks, modes,
+port names and widths, port budgets and registers as the 1.2 GHz grade. The
+ID register tells the products apart by its LL field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 28 22
+
+   * - Product
+     - Leaves (LL)
+     - Banks
+     - Die
+     - clk
+   * - 1.2 GHz grade
+     - 7 (0x07)
+     - 14
+     - 303.426 x 203.850 um
+     - 833 ps
+   * - 1.25 GHz grade
+     - 7 (0x07)
+     - 14
+     - 303.426 x 203.850 um
+     - 800 ps
+   * - Eight-leaf derivative
+     - 8 (0x08)
+     - 16
+     - 323.190 x 217.080 um
+     - 833 ps
+
+The order of addition follows each product's tree, so the derivative and the
+seven-leaf block can sum one row to different results, each exact to its own
+model. The derivative's views are its own, built by ``make DERIVATIVE=leaves8
+handoff`` into ``build/leaves8/handoff/``: GDS, LEF, Liberty at SS, TT and
+FF, netlist, SPEF, SDC by mode, pin order and power reports. Its die is
+19.764 um wider and 13.230 um taller, and its pins follow the released rules
+on its own edges. The pass-through pins lie from 69.708 um (data bit 0) to
+163.344 um (data bit 511) above the die's lower edge, with the valid pins at
+116.496 um, 13.248 um higher than the seven-leaf block's. Engines that abut
+must therefore be of one product. The north pins span x = 113.7 to 199.3 um.
+The drop feed points of its M9 straps are in
+``signoff/spgemm_leaves8_sources.toml``, and its power is 128.08 mW on the
+sign-off workload, against 116.09 mW at seven leaves (run r037).
 
 Hand-off views
 ==============

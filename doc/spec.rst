@@ -1233,6 +1233,175 @@ grid are release 1.2's, and the spare rule places 99 groups on the grade's
 placement.
 
 
+Eight-leaf derivative
+=====================
+
+The derivative is the block of release 1.3 with LEAVES = 8: the same RTL
+(the frozen RTL with ``eco/rtl.patch``), pins, constraints, clocks, modes,
+port budgets, scan plan, clock gating, grid rule, spare rule and decap, with
+16 banks and an outline of its own. Its ID register reads LL = 0x08. It suits
+an accelerator whose splitter cuts A rows at eight nonzeros, whose rows then
+reach the block whole. ``make DERIVATIVE=leaves8`` builds it in
+``build/leaves8`` from a patched copy of the sources whose top takes LEAVES =
+8, since sign-off elaborates the top with no parameter override, and
+``signoff/spgemm_leaves8.toml`` signs it off with the 1.2 GHz constraints.
+The settings of its own are in ``flow/settings_leaves8.tcl``.
+
+Cells and outline
+-----------------
+
+The outline follows the rule of Floorplan from the derivative's own
+synthesis (run r036): standard cells with every flop at its scan twin's area,
+plus the macros, fill 62% of a core of aspect 1.5. It was fixed at the first
+full pass (run r037).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Seven leaves (release 1.3)
+     - Eight leaves
+   * - Synthesized cells, macros included
+     - 82,322
+     - 93,774
+   * - Flops and clock gates
+     - 27,672 and 289
+     - 31,415 and 329
+   * - Cell area with scan flops
+     - 14,699 um\ :sup:`2`
+     - 16,653 um\ :sup:`2`
+   * - Macros
+     - 14 banks, A queue, C FIFO: 22,300 um\ :sup:`2`
+     - 16 banks, A queue, C FIFO: 25,413 um\ :sup:`2`
+   * - Core
+     - 299.106 x 199.530 um, 739 rows of 5,539 sites
+     - 318.870 x 212.760 um, 788 rows of 5,905 sites
+   * - Die
+     - 303.426 x 203.850 um (61,853 um\ :sup:`2`)
+     - 323.190 x 217.080 um (70,158 um\ :sup:`2`)
+   * - Starting utilization, aspect
+     - 62.0%, 1.50
+     - 62.0%, 1.50
+
+Floorplan
+---------
+
+The macro plan is release 1.2's with the eighth slot filled: three rows of
+six bank columns, the middle channel's top row kept for the north place, and
+leaf 7 in the north-east slot. The channels are 33.12 um across, the south
+strip 318.9 x 65.4 um, and the west and east strips keep their widths. At
+seven leaves placement used the free north-east slot for 12,288 cells of
+1,992 um\ :sup:`2` (release 1.2's placed DEF), which at eight leaves go to
+the north place and the channel heads. Every region starts under 60%, so no
+region of its own was needed for the overflow.
+
+.. list-table:: Regions at the start of placement, eight leaves (run r036)
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Region
+     - Free area (um\ :sup:`2`)
+     - Cell area (um\ :sup:`2`)
+     - Density
+   * - South strip
+     - 20,283.0
+     - 9,855.4
+     - 48.6%
+   * - North place
+     - 4,294.8
+     - 1,404.9
+     - 32.7%
+   * - Leaf channel (each of 8)
+     - 1,334.4 to 1,334.5
+     - 577.5 to 581.6
+     - 43.3% to 43.6%
+   * - West strip
+     - 527.2
+     - 187.7
+     - 35.6%
+   * - East strip
+     - 902.3
+     - 419.4
+     - 46.5%
+
+The register files are placed a micron west of an M9 strap as at seven
+leaves, and further west where an M5 track would run over their column of
+pins (run r037).
+
+Merge tree and fill bus
+-----------------------
+
+With eight leaves every leaf sits at the tree's lowest level, so the four
+level-one nodes each take a pair of leaves: node 3 leaves 0 and 1 in the west
+channel, node 4 leaves 2 and 3, node 5 leaves 4 and 5, node 6 leaves 6 and 7
+in the east channel. Placement put each level-one node below its pair, the
+level-two nodes at x = 90 and 249 um and the root at x = 157 um beside the C
+out pins. The root's inputs from node 2 run about 92 um, against about 69 um
+at seven leaves, and no path between nodes comes within 60 ps of failing at SS
+(run r037).
+
+The fill bus reaches 16 banks. It runs down the channels on M5 and M7 and
+across the top macro row on M6, which at eight leaves reaches a bank column
+further east, while the pass-through crosses the lower two macro rows on M6.
+The two buses do not share a row. The macro write paths keep 50.8 ps at SS.
+
+Clocks and hold
+---------------
+
+The tree reaches 31,361 clk registers. Each macro's branch leads its earliest
+driving register by 66.6 to 92.4 ps at FF (the floor is 50 ps, design review
+R12). As in the 1.25 GHz grade, the pass-through's valid gate moves below the
+buffer beside it after the tree is built (``port_gates_down``), since its
+gating check was the worst setup path with the gate where the tree put it,
+and the repairs around it had left 18 scan hops short of hold at FF (run
+r037). The layout holds 6,915 hold buffers (port 2,944, macro 2,429,
+functional 1,036, scan 506), against 4,450 at seven leaves. The macro class
+grows most, because the longer branches of the wider field clock the banks'
+read data out earlier than at seven leaves.
+
+Power and drop
+--------------
+
+Sign-off power on the workload is 128.08 mW, 10.3% above release 1.3's
+116.09 mW, on 13.4% more die area, so the power density falls slightly. The
+design review's estimate was 13%. The static drop is 1.57% on the worst rail
+with each SRAM at 1.5 mW, fed at the bump points of the derivative's own M9
+straps (``signoff/spgemm_leaves8_sources.toml``). Standard-cell power at TT
+is 30.133 mW at full load (eight leaves), with two leaves at 34.8% and idle
+at 9.4% of it.
+
+Order of addition
+-----------------
+
+The tree decides the order in which a column's products are added (see Merge
+tree), so the derivative can sum a row of three or more nonzeros to another
+result than the seven-leaf block. Software that compares results across
+products must read LL from the ID register.
+
+Pins
+----
+
+The derivative has the released port list on its longer edges, by the
+released rules. A and B are above the north place, C out near the middle of
+the south edge beside clk, and the pass-through pairs go in bit order, one
+pair a track height, level with the lower two macro rows: from 69.708 um
+(thru_in_data[0]) to 163.344 um (thru_in_data[511]) above the die's lower
+edge, the valid pins at 116.496 um. The band is 13.248 um higher than the
+seven-leaf block's, so only engines of one product abut. The derivative's
+hand-off holds its own pin order file, which serves both neighbours.
+
+Result
+------
+
+The derivative's whole sign-off passes every check but DRC (run r037). Setup
+keeps +35.2 ps at SS and hold +1.6 ps at FF, SLVT is 6.20% of 117,433
+cells, every placed cell lies within 22.95 um of one of 115 spare groups, and
+routing ends with no marker. The 32 DRC markers lie inside the kit's view of
+the C FIFO, between a pin and the macro's own supply stripe 24 nm apart, and
+are listed as a fault of the sign-off command's DRC item (see the README).
+
+
 Cell, area and power budget
 ===========================
 

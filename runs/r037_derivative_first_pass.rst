@@ -196,3 +196,43 @@ Hold buffers rose by 55% on 13.5% more flops, most of it in the macro class
 since their clock leads the registers, and the longer clock branches of the
 wider field lead by up to 92 ps. No limit applies to the count, and hold keeps
 1.6 ps at FF.
+
+Paths by class
+--------------
+
+The routed netlist was read at SS in the functional mode on the eco stage's
+parasitics with ``scripts/grade_paths.tcl`` (setup endpoints within 60 ps of
+failing, by class), and release 1.2's layout the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - Release 1.2 (endpoints, worst)
+     - Derivative (endpoints, worst)
+   * - Leaf datapath
+     - 176, +22.4 ps
+     - 287, +25.7 ps
+   * - Merge node loop
+     - 25, +38.9 ps
+     - 61, +33.5 ps
+   * - Merge node to node, the root's inputs among them
+     - none
+     - none
+   * - Macro writes
+     - 1, +51.7 ps
+     - 3, +50.8 ps
+   * - Pass-through
+     - 2, +32.5 ps
+     - 1, +44.0 ps
+   * - B input ports
+     - 5, +10.1 ps
+     - 1, +46.1 ps
+
+Placement put each level-one node below its pair of leaves and the root at
+x = 157 um, beside the C out pins. The root's input from node 2 runs about
+92 um (about 69 um at seven leaves) and still keeps more than 60 ps.
+
+The routed layout of the fourth pass is ``runs/leaves8_routed.png`` (drawn by
+``make DERIVATIVE=leaves8 routed-picture``).

@@ -378,3 +378,23 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0
      - as r030 and r033
      - r035_release_1_4.rst
+   * - r036
+     - 8
+     - the derivative: synthesis, outline by the sizing rule, placement
+     - +21.9 (ideal clocks)
+     - 0
+     - not run
+     - 0.098 (placement)
+     - not run
+     - 43,690
+     - r036_derivative_synthesis.rst
+   * - r037
+     - 8
+     - the derivative's first full pass, four layouts, whole sign-off of the fourth: all checks pass but drc (32 markers inside the kit's C FIFO view, listed as a fault of the check)
+     - +35.2 at sign-off
+     - 0
+     - +1.6 at sign-off (-5.9 in the second layout)
+     - 0
+     - 0 (207 in the first layout)
+     - 44,575
+     - r037_derivative_first_pass.rst

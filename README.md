@@ -8,107 +8,102 @@ flat ASAP7 macro with two bank SRAMs per leaf, an A queue and a C FIFO, an APB4 
 pass-through bus for the neighbouring engine. It comes in two speed grades with the same function, pins and
 outline: 1.2 GHz, which is release 1.3 (metal revision 0x02 on release 1.2), and 1.25 GHz, a layout of its
 own at 800 ps for memory parts at 10.0 Gb/s a pin (Chemung-SPGEMM integration notes, Speed grades). Release
-1.4 holds both.
+1.4 holds both. An eight-leaf derivative with 16 banks has an outline of its own.
 
 ![routed layout](runs/routed.png)
 
 ## Targets and results
 
-Both columns are release 1.4, run r035: `make release` of commit 27b3975 in a clean checkout, which rebuilt
-every layout and gave the same sign-off and own-check figures as runs r030 (release 1.3, commit 968078f) and
-r033 (the grade's first whole sign-off, commit e40f55d); each column head names both runs.
-The 1.2 GHz column is the layout of metal revision 0x02 unless a cell names release 1.2's. Both use
-LEAVES = 7. The records are in `runs/`.
+The 1.2 and 1.25 GHz columns are release 1.4, run r035: `make release` of commit 27b3975 in a clean
+checkout, with the figures of runs r030 (release 1.3, commit 968078f) and r033 (commit e40f55d). The 1.2 GHz
+column is metal revision 0x02 unless a cell names release 1.2. The eight-leaf column is run r037, the
+derivative's whole sign-off at commit cc89405. The records are in `runs/`.
 
-| target | limit | 1.2 GHz (r030, r035) | 1.25 GHz (r033, r035) |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 833 ps, 800 ps | worst setup slack +10.5 ps, both modes at SS, TT and FF, extracted | +17.9 ps |
-| hold at SS, TT and FF, 8 ps uncertainty | met | +3.2 ps (FF) | +1.1 ps (FF, a scan hop) |
-| slew, capacitance, port buffers | Liberty and SDC limits | pass | pass |
-| routing on M1 to M7, supplies on M8 and M9 | no open, short or router marker | 0 router violations | 0 router violations |
-| DRC and LVS of the GDS | no class of error beyond a stock block's | pass, 97,511 markers in rules that stock blocks break too (131 of 651 windows) | pass, 99,493 such markers |
-| static IR drop per rail, each SRAM at 1.5 mW | at most 2.5% | 1.59% | 1.64% |
-| standard-cell power at idle, TT | at most 15% of full load | 9.8% (2.741 of 27.960 mW) | 9.3% (2.611 of 28.203 mW) |
-| standard-cell power with two leaves active | at most 45% of full load | 42.2% | 41.7% |
-| flops behind clock gates | at least 90% | 99.96% | 99.96% |
-| SLVT share of cells | at most 32% | 6.03% | 5.36% |
-| macro clock lead at FF (design review R12) | at least 50 ps | 61.6 ps (release 1.2) | 60.7 ps |
-| pass-through latency | 4 cycles or fewer | 3 cycles | 3 cycles |
-| pins and pin order | the neighbours see the same block | 513 pass-through pairs in bit order | 1,628 of 1,628 pins where release 1.2 has them |
-| control outputs after reset, four-state | never unknown | none unknown | none unknown |
-| scan chains | 16 chains shift | 16 of 16, FREEZE on chain 6 | 16 of 16 |
-| hold buffers by class | against release 1.2 | 4,450 (port 2,658, macro 1,140, scan 344, functional 308) | 3,887 (port 2,294, macro 1,141, scan 306, functional 146) |
-| spare cells | every placed cell within 25 um of a complete group | release 1.2: 102 groups, 23.1 um at most; the ECO leaves 2,659 logic cells beyond 25 um | 99 groups, 23.05 um at most |
-| metal-only change | no cell added, removed, resized or moved; no mask above M5 | 0, 0, 0, 0; 42 nets rerouted on M1 to M5 | does not apply |
-| root rate, sustained workload | at least 85% | 98% | 98% |
-| testbench, mutants, coverage | sign-off's bars | 16 of 16 bench items; 29 of 30 and 17 of 20 mutants; 99.7% of lines and branches | the same |
-| equivalence with the RTL | proved | the ECO netlist against the patched RTL | the routed netlist against the patched RTL |
-| memory macros | 18 SRAM macros at eight leaves | 16 at LEAVES = 7 | the same, placed as in release 1.2 |
-| placed cells | about 85,000 | 93,956 placed and 1,938 spares; 103,727 after the tree and hold repair | 101,096 after the tree and hold repair, 1,881 spares among them |
-| outline | aspect 1.5, 62% starting utilization | die 303.43 x 203.85 um (61,853 um2) | the same |
-| hand-off views read back | LEF routes, Liberty matches the block | pass | pass |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars, released as 1.4 |
+| target | limit | 1.2 GHz, 7 leaves | 1.25 GHz, 7 leaves | 1.2 GHz, 8 leaves |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | 833 ps, 800 ps | worst setup slack +10.5 ps, both modes at SS, TT and FF, extracted | +17.9 ps | +35.2 ps |
+| hold at SS, TT and FF, 8 ps uncertainty | met | +3.2 ps (FF) | +1.1 ps (FF) | +1.6 ps (FF) |
+| slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | pass |
+| routing on M1 to M7, supplies on M8 and M9 | no open, short or router marker | 0 router violations | 0 | 0 |
+| DRC and LVS of the GDS | no class of error beyond a stock block's | pass, 97,511 markers in rules that stock blocks break too (131 of 651 windows) | pass, 99,493 such markers | LVS pass; DRC 32 markers inside the kit's C FIFO view, listed as a fault of the check (see below) |
+| static IR drop per rail, each SRAM at 1.5 mW | at most 2.5% | 1.59% | 1.64% | 1.57% |
+| standard-cell power at idle, TT | at most 15% of full load | 9.8% (2.741 of 27.960 mW) | 9.3% (2.611 of 28.203 mW) | 9.4% (2.833 of 30.133 mW) |
+| standard-cell power with two leaves active | at most 45% of full load | 42.2% | 41.7% | 34.8% |
+| flops behind clock gates | at least 90% | 99.96% | 99.96% | 99.97% |
+| SLVT share of cells | at most 32% | 6.03% | 5.36% | 6.20% |
+| macro clock lead at FF (design review R12) | at least 50 ps | 61.6 ps (release 1.2) | 60.7 ps | 66.6 ps |
+| pass-through latency | 4 cycles or fewer | 3 cycles | 3 cycles | 3 cycles |
+| pins and pin order | the neighbours see the same block | 513 pass-through pairs in bit order | all 1,628 where release 1.2 has them | 513 pairs in bit order, a pin order of its own |
+| control outputs after reset, four-state | never unknown | none unknown | none unknown | none unknown |
+| scan chains | 16 chains shift | 16 of 16, FREEZE on chain 6 | 16 of 16 | 16 of 16 |
+| hold buffers (port, macro, functional, scan) | against the seven-leaf block | 4,450 (2,658, 1,140, 308, 344) | 3,887 (2,294, 1,141, 306, 146) | 6,915 (2,944, 2,429, 1,036, 506) |
+| spare cells | every placed cell within 25 um of a complete group | release 1.2: 102 groups, 23.1 um at most | 99 groups, 23.05 um | 115 groups, 22.95 um |
+| metal-only change | no cell added, removed, resized or moved; no mask above M5 | 0, 0, 0, 0; 42 nets rerouted on M1 to M5 | does not apply | does not apply |
+| root rate, sustained workload | at least 85% | 98% | 98% | 98% |
+| testbench, mutants, coverage | sign-off's bars | 16 of 16 bench items; 29 of 30 and 17 of 20 mutants; 99.7% of lines and branches | the same | 16 of 16; 29 of 30 and 18 of 20; 99.7% |
+| equivalence with the RTL | proved | the ECO netlist against the patched RTL | routed netlist, patched RTL | routed netlist, patched RTL |
+| memory macros | 18 SRAM macros at eight leaves | 16 at LEAVES = 7 | 16 | 18 |
+| placed cells | about 85,000 | 93,956 placed and 1,938 spares; 103,727 after the tree and hold repair | 101,096 after repair | 105,646 and 2,185 spares; 117,433 after repair |
+| outline | aspect 1.5, 62% starting utilization | die 303.43 x 203.85 um (61,853 um2) | the same | die 323.19 x 217.08 um (70,158 um2), 788 rows of 5,905 sites |
+| hand-off views read back | LEF routes, Liberty matches the block | pass | pass | pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars | the same, released as 1.4 | all but the DRC item, which is listed |
 
-The statement's 18 SRAM macros are the count at eight leaves; seven leaves came nearest the planned 85,000
-placed cells (runs r001 to r003), and the placed count grew beyond it with the read buffer of run r004 and a
-buffer at every port. LEAVES was not changed for either.
+Seven leaves came nearest the planned 85,000 placed cells (runs r001 to r003), so the released block has 16
+macros. The statement's 18 are the count of the eight-leaf derivative.
+
+## Eight-leaf derivative
+
+`make DERIVATIVE=leaves8` builds release 1.3's RTL at LEAVES = 8 in `build/leaves8`: 16 banks, the same
+pins, constraints and limits, and an outline of its own from the released sizing rule, fixed at the first
+full pass (core 318.870 x 212.760 um, 67,843 um2). Its ID register reads LL = 0x08. A row of three or more
+nonzeros may sum to another result than at seven leaves, since the order of addition follows the tree
+(Chemung-SPGEMM specification, Eight-leaf derivative). Its valid gate moves below its buffer as in the
+1.25 GHz grade (runs r036, r037). The grade's SDC files are whole copies of the 1.2 GHz ones with the period
+changed, and the derivative reads the 1.2 GHz files unchanged.
 
 ## Releases
 
-Release 1.4 is commit 27b3975 (run r035). It adds the 1.25 GHz grade beside release 1.3, which stays as
-released. One uninterrupted `make release` of it in a clean checkout rebuilt release 1.2's and the ECO's
-final DEFs byte for byte and the grade's as in run r033, gave SIGNOFF PASS under the release bars for all
-three configurations with every record figure compared, passed 46 of 46 own checks and ended SIGNOFF STEPS
-PASS, in 150 minutes. Run r034, of commit 447b6dd, had passed the same sign-offs and then failed on a
-missing folder, mended in commit 3bb6d34. From commit 3328e5b, `released-defs` also checks the grade's final
-DEF against release 1.4's.
+| release | commit, run | content |
+|---|---|---|
+| 1.4 | 27b3975, r035 | the 1.25 GHz grade beside release 1.3, both signed off under the release bars in one `make release` |
+| 1.3 | 968078f, r030 | metal revision 0x02: CTRL.FREEZE and ID version 0x02 on 16 spare cells, metal and vias up to M5 |
+| 1.2 | a3e938d, r027 | 102 spare groups and decap in the free sites |
+| 1.1 | 6733ba1, r024 | scan chains stitched on the tree's leaf nets, with lockup latches |
+| 1.0 | dc6ece8, r018 | the first signed-off layout at 1.2 GHz |
 
-Release 1.3 is commit 968078f (run r030), the 1.2 GHz grade. It adds CTRL.FREEZE and ID version 0x02 to
-release 1.2 as metal revision 0x02, in metal and vias up to M5 on 16 spare cells, with every cell where
-release 1.2 placed it. The RTL patch is `eco/rtl.patch` and the ECO `eco/metal_eco.tcl` (runs r028 to r030).
-Its `make release` began at dd2af88, and two fixes of the record file were pulled into the same checkout
-before it passed, so no single uninterrupted run of 968078f was made.
-
-Release 1.2 is commit a3e938d (run r027). It adds 102 groups of spare cells and decap in the free sites to
-release 1.1, with the RTL, outline, constraints and margins unchanged (runs r025 to r027).
-
-Release 1.1 is commit 6733ba1 (run r024). It stitches the scan chains on the clock tree's leaf nets, with
-lockup latches, which took the hold buffers from 24,660 to 4,979 (runs r019 to r024).
-
-Release 1.0 is commit dc6ece8 (run r018), the first signed-off layout at 1.2 GHz.
-
-The 1.25 GHz grade (runs r031 to r033) implements release 1.3's function anew at 800 ps. Timed at 800 ps,
-the release 1.3 layout misses by 19.8 ps on five endpoints (run r031). The grade's own layout moves the
-pass-through's valid gate below the buffer beside it in the tree and takes every pin from release 1.2
-(run r032), signs off (run r033) and is released in release 1.4 (run r035). `make GRADE=1250` builds it in
-`build/grade-1250`.
+`make released-defs` rebuilds release 1.2's, the ECO's and the grade's final DEFs and checks them byte for
+byte. Release 1.3's `make release` took two fixes of the record file during the run (r030); run r034 of
+release 1.4 failed on a missing folder after its sign-offs passed.
 
 ## Open and estimates
 
+- The derivative's DRC item fails on 32 markers that lie inside the kit's view of the C FIFO, between a
+  signal pin and the macro's own M4 supply stripe, 24 nm apart in the kit's LEF. `signoff/pending` lists it
+  as a fault of the sign-off command: it judges spacing inside a kit black box, which the layout cannot
+  change. The router's check of every wire against the macro's shapes (0 markers) stands in. The same view
+  is in every configuration's GDS; their DRC draws did not cover it (run r037).
 - Paths and power through the memory macros rest on their typical-only views; the bump array is assumed;
   decap has no view, so its capacitance is an estimate (`make decap-estimate`).
-- Hold at FF keeps 3.2 ps in the 1.2 GHz grade and 1.1 ps in the 1.25 GHz grade, both on scan hops.
-- The port class of hold buffers pads port paths whose minimum input delay stays 0, since no driving
-  block's views give another value.
-- Mutants 12, 103 and 104 (the request arbiter's clock gate enable held at 1) survive sign-off's mutant
-  check in both patched configurations. The gating check of `eco/tb_gating.patch` sees them in the
-  project's own bench runs (`make gating-faults`), which sign-off's bench may not reach inside for.
-  Mutant 107 survives, argued unobservable in the specification.
+- Hold at FF keeps 3.2, 1.1 and 1.6 ps in the three layouts, on scan hops. The port class of hold buffers
+  pads port paths whose minimum input delay stays 0.
+- Mutants 12, 103 and 104 (105 and 106 at the derivative's draw) hold the request arbiter's clock gate
+  enable at 1. They change only when the arbiter's clock ticks, which no port shows, so sign-off's bench,
+  which may only drive and watch the ports, cannot catch them. The gating check of `eco/tb_gating.patch`
+  watches the gated clock inside the design and catches all three in the project's own bench runs of
+  each patched configuration (`make gating-faults`). Mutant 107 survives, argued unobservable.
 - A long A row is counted by ERR_LONG_COUNT when the sequencer takes it, so its FREEZE and CLEAR window
   is wider (Chemung-SPGEMM interface, CTRL.FREEZE).
 - After metal revision 0x02, 2,659 logic cells around the register block lie beyond 25 um of a complete
-  spare group. The greedy placement of spare groups is not the fewest groups.
-- The rtl check of sign-off leaves 598 of 87,777 compare points of the ECO netlist and 541 of 87,745 of the
-  grade's to 20,000 random cycles, and its DRC deck samples 131 of the die's 651 windows. The kit has no antenna rules.
-- The flow's slew estimate is about half of sign-off's on weak drivers, and its hold estimate was 2 ps
-  above sign-off's at the grade's worst hop.
+  spare group.
+- The rtl check leaves 598, 541 and 680 compare points to 20,000 random cycles, and DRC samples 131 to 146
+  windows of each die. The kit has no antenna rules.
+- `make signoff` of all four configurations was not run whole after the derivative joined it.
 
 ## RTL freeze
 
-The RTL is frozen from commit ac1cde8, whose last change gave the core reset synchronizer one output
-(sign-off's crossing check, run r012). The outline is fixed with it: die 303.426 x 203.850 um, core
-299.106 x 199.530 um in 739 rows of 5,539 sites, aspect 1.50, starting utilization 62.0%. A later RTL change
-needs a reason from a report, a review finding or a failing test, and is recorded with it.
+The RTL is frozen from commit ac1cde8 (run r012), and the seven-leaf outline with it: core 299.106 x 199.530
+um in 739 rows of 5,539 sites. A later RTL change needs a reason from a report, a review finding or a failing
+test, and is recorded with it.
 
 ## Layout of the repository
 
@@ -118,11 +113,11 @@ needs a reason from a report, a review finding or a failing test, and is recorde
 | `macros/` | behavioural models of the three memory macros |
 | `tb/` | the self-checking testbench, and the benches of the four-state, latency, scan and power checks |
 | `model/`, `tests/` | the bit-exact reference model, its tests and the generated test cases |
-| `constraints/` | SDC for the functional and shift modes and the hand-off constraints, of each grade |
-| `flow/` | layout scripts, one per stage, the GDS merge, the grade's settings and released pins, and the make includes |
+| `constraints/` | SDC by mode and for the hand-off, of each grade |
+| `flow/` | layout scripts by stage, the GDS merge, the settings of the grade and the derivative, make includes |
 | `eco/` | metal revision 0x02: the RTL and testbench patches, the gating check and the ECO script |
 | `tools/` | the tool layer: synthesis script, equivalence job, make include, tool versions |
-| `signoff/` | sign-off configurations of release 1.2, the ECO and the 1.25 GHz grade, locked limits, the drop check's feed points and the list of open items |
+| `signoff/` | sign-off configurations of release 1.2, the ECO, the grade and the derivative, locked limits, drop feed points, open items |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review table and integration notes |
 | `runs/` | run records, the runs table and the layout pictures |
@@ -137,12 +132,12 @@ tools that `tools/README.rst` lists with the step each runs. `build/` holds ever
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration test: model tests, sign-off's lock, design, bench, mutant and coverage checks, synthesis and equivalence, placement and the floorplan check, routing, sign-off's grid, macro and slack checks, routed equivalence, the layout and scan checks and the faults that they must fail on, the ECO with its proof and frozen check; the 1.25 GHz grade's flow through routing with its proofs and pin check runs beside them |
+| `make test` | the continuous-integration test: model tests, sign-off's lock, design, bench, mutant and coverage checks, synthesis and equivalence, placement and the floorplan check, routing, sign-off's grid, macro and slack checks, routed equivalence, the layout and scan checks and the faults that they must fail on, the ECO with its proof and frozen check; the grade's and the derivative's flows through routing with their proofs run beside them |
 | `make route`, `make gds`, `make eco` | the release 1.2 layout, its GDS, and metal revision 0x02 on it in `build/metal-eco/` |
-| `make GRADE=1250 route` | the 1.25 GHz grade's layout in `build/grade-1250/`; any target takes `GRADE=1250` |
+| `make GRADE=1250 route`, `make DERIVATIVE=leaves8 route` | the grade's and the derivative's layouts in `build/grade-1250/` and `build/leaves8/`; any target takes either |
 | `make handoff`, `make handoff-readback` | the hand-off views in `build/handoff/` and their read-back |
 | `make power`, `make hold-count`, `make check-layout` | power at three loads, hold buffers by class, the layout targets |
-| `make signoff` | the layouts of all three, then their sign-offs one at a time, with every own check beside them |
+| `make signoff` | the layouts of all four, then their sign-offs one at a time, with every own check beside them |
 | `make release` | `make signoff` with the sign-off command's release bars, under which no item may be open |
 
 `.ci/run` installs what the checks use and runs `make test`.
