@@ -2,7 +2,10 @@
 source [file join [file dirname [info script]] spgemm_ports.tcl]
 
 # clocks
-set core_period 833
+# A speed grade sets its own core period before it reads this file.
+if {![info exists core_period]} {
+  set core_period 833
+}
 set apb_period 10000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period $apb_period [get_ports pclk]

@@ -2,6 +2,10 @@
 source [file join [file dirname [info script]] spgemm_ports.tcl]
 
 # clocks
+# A speed grade sets its own core period before it reads this file.
+if {![info exists core_period]} {
+  set core_period 833
+}
 set shift_period 5000
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name pclk -period $shift_period [get_ports pclk]
@@ -20,12 +24,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # one core period. The bound starts at registers alone: scan_en, whose budget
 # counts from clk, also reaches the pclk flops and clock gates, and is timed to
 # them as a shift-clock path.
-set_max_delay 833 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 # the clocks are shifted as unrelated, so a crossing between registers has no
 # hold relation
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks pclk]
 # the same bound from the pclk registers
-set_max_delay 833 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
 # the clocks are shifted as unrelated, so a crossing between registers has no
 # hold relation
 set_false_path -hold -from [all_registers -clock pclk] -to [get_clocks clk]
@@ -33,12 +37,12 @@ set_false_path -hold -from [all_registers -clock pclk] -to [get_clocks clk]
 # resets
 # rst_n is asynchronous and reaches only its two-flop synchronizers, with the
 # bound of the functional mode.
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # an asynchronous input has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_n]
 # presetn is asynchronous and reaches only its two-flop synchronizer, with the
 # bound of the functional mode.
-set_max_delay 833 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn]
 # an asynchronous input has no hold relation to either clock
 set_false_path -hold -from [get_ports presetn]
 

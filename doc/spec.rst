@@ -1070,8 +1070,9 @@ function of metal revision 0x02 (the RTL with ``eco/rtl.patch``), the same
 pins, pin order, outline, macro plan, grid, spare rule and decap, and the same
 corner, derates, uncertainty and port budgets. Only the clk period changes,
 and with it the bounds of the clock-domain crossings and the resets, which are
-one core period (``constraints/spgemm_1250_func.sdc`` and
-``spgemm_1250_shift.sdc``). FREEZE is an ordinary flop of the grade's
+one core period. The grade's SDC files set the period
+(``constraints/spgemm_1250_clock.tcl``) and then read the 1.2 GHz files,
+which take 833 ps where no period is set. FREEZE is an ordinary flop of the grade's
 netlist, not a spare. ``make GRADE=1250`` builds the grade in
 ``build/grade-1250``, and ``signoff/spgemm_1250.toml`` signs it off.
 

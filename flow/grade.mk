@@ -21,6 +21,8 @@ BENCH_EXTRA = $(GATING_CHECK)
 SDC_FUNC := constraints/$(TOP)_1250_func.sdc
 SDC_SHIFT := constraints/$(TOP)_1250_shift.sdc
 HANDOFF_SDC := constraints/$(TOP)_1250_handoff.sdc
+# the grade's files set its period and read the 1.2 GHz ones
+SDC_SHARED += constraints/$(TOP)_1250_clock.tcl constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_handoff.sdc
 SIGNOFF_CONFIG := signoff/$(TOP)_1250.toml
 DROP_SOURCES := signoff/$(TOP)_1250_sources.toml
 SIGNOFF_FILES := $(SIGNOFF_CONFIG) signoff/$(TOP)_1250.limits.toml $(DROP_SOURCES) $(wildcard signoff/pending)

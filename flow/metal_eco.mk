@@ -255,7 +255,7 @@ GRADE_READ_RUN = PATHS_NETLIST=$(ECO_NETLIST) PATHS_SLACK_PS=$(GRADE_READ_BOUND_
 
 grade-read: $(GRADE_READ_DIR)/summary.txt
 
-$(GRADE_READ_DIR)/summary.txt: $(ECO_DIR)/signoff/passed scripts/grade_paths.tcl constraints/$(TOP)_1250_func.sdc constraints/$(TOP)_1250_shift.sdc
+$(GRADE_READ_DIR)/summary.txt: $(ECO_DIR)/signoff/passed scripts/grade_paths.tcl constraints/$(TOP)_1250_func.sdc constraints/$(TOP)_1250_shift.sdc constraints/$(TOP)_1250_clock.tcl
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	@status=0; for mode in func shift; do for corner in SS TT FF; do \

@@ -58,8 +58,8 @@ pins, constraints and limits, and an outline of its own from the released sizing
 full pass (core 318.870 x 212.760 um, 67,843 um2). Its ID register reads LL = 0x08. A row of three or more
 nonzeros may sum to another result than at seven leaves, since the order of addition follows the tree
 (Chemung-SPGEMM specification, Eight-leaf derivative). Its valid gate moves below its buffer as in the
-1.25 GHz grade (runs r036, r037). The grade's SDC files are whole copies of the 1.2 GHz ones with the period
-changed, and the derivative reads the 1.2 GHz files unchanged.
+1.25 GHz grade (runs r036, r037). The derivative reads the 1.2 GHz SDC files, and the grade's now set
+its period and read the same files; all four final DEFs stayed byte for byte as they were.
 
 ## Releases
 
