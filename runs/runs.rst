@@ -398,3 +398,13 @@ clock tree and routing. Area is the design area (standard cells and macros) afte
      - 0 (207 in the first layout)
      - 44,575
      - r037_derivative_first_pass.rst
+   * - r038
+     - 8
+     - whole sign-off of the derivative at 332f19b with its DRC item listed: SIGNOFF OPEN on that item alone, record 35 of 35, own checks 17 of 17; CI dry run 18.3 minutes
+     - +35.2 at sign-off
+     - 0
+     - +1.6 at sign-off
+     - 0
+     - 0
+     - 44,575
+     - r038_derivative_signoff.rst

@@ -16,8 +16,8 @@ own at 800 ps for memory parts at 10.0 Gb/s a pin (Chemung-SPGEMM integration no
 
 The 1.2 and 1.25 GHz columns are release 1.4, run r035: `make release` of commit 27b3975 in a clean
 checkout, with the figures of runs r030 (release 1.3, commit 968078f) and r033 (commit e40f55d). The 1.2 GHz
-column is metal revision 0x02 unless a cell names release 1.2. The eight-leaf column is run r037, the
-derivative's whole sign-off at commit cc89405. The records are in `runs/`.
+column is metal revision 0x02 unless a cell names release 1.2. The eight-leaf column is runs r037 and r038, the
+derivative's whole sign-offs at commits cc89405 and 332f19b.
 
 | target | limit | 1.2 GHz, 7 leaves | 1.25 GHz, 7 leaves | 1.2 GHz, 8 leaves |
 |---|---|---|---|---|
@@ -46,7 +46,7 @@ derivative's whole sign-off at commit cc89405. The records are in `runs/`.
 | placed cells | about 85,000 | 93,956 placed and 1,938 spares; 103,727 after the tree and hold repair | 101,096 after repair | 105,646 and 2,185 spares; 117,433 after repair |
 | outline | aspect 1.5, 62% starting utilization | die 303.43 x 203.85 um (61,853 um2) | the same | die 323.19 x 217.08 um (70,158 um2), 788 rows of 5,905 sites |
 | hand-off views read back | LEF routes, Liberty matches the block | pass | pass | pass |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars | the same, released as 1.4 | all but the DRC item, which is listed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars | the same, released as 1.4 | SIGNOFF OPEN on the listed DRC item alone |
 
 Seven leaves came nearest the planned 85,000 placed cells (runs r001 to r003), so the released block has 16
 macros. The statement's 18 are the count of the eight-leaf derivative.
@@ -97,7 +97,7 @@ release 1.4 failed on a missing folder after its sign-offs passed.
   spare group.
 - The rtl check leaves 598, 541 and 680 compare points to 20,000 random cycles, and DRC samples 131 to 146
   windows of each die. The kit has no antenna rules.
-- `make signoff` of all four configurations was not run whole after the derivative joined it.
+- `make signoff` of all four configurations has not been run as one run.
 
 ## RTL freeze
 
