@@ -44,7 +44,7 @@ derivative's whole sign-offs at commits cc89405 and 332f19b.
 | equivalence with the RTL | proved | the ECO netlist against the patched RTL | routed netlist, patched RTL | routed netlist, patched RTL |
 | memory macros | 18 SRAM macros at eight leaves | 16 at LEAVES = 7 | 16 | 18 |
 | placed cells | about 85,000 | 93,956 placed and 1,938 spares; 103,727 after the tree and hold repair | 101,096 after repair | 105,646 and 2,185 spares; 117,433 after repair |
-| outline | aspect 1.5, 62% starting utilization | die 303.43 x 203.85 um (61,853 um2) | the same | die 323.19 x 217.08 um (70,158 um2), 788 rows of 5,905 sites |
+| outline | aspect 1.5, 62% starting utilization | die 303.43 x 203.85 um (61,853 um2) | the same | die 323.19 x 217.08 um (70,158 um2), 788 rows of 5,905 sites, 62.0% |
 | hand-off views read back | LEF routes, Liberty matches the block | pass | pass | pass |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars | the same, released as 1.4 | SIGNOFF OPEN on the listed DRC item alone |
 
