@@ -29,10 +29,16 @@ passed 17 of 17, the decap estimate among them (152.8 pF, 3.5% of the charge
 of a cycle), with standard-cell power at TT of 30.133 mW at full load, 34.8%
 with two leaves and 9.4% at idle, and 6,915 hold buffers.
 
-Not run: the sign-offs of release 1.2, the ECO and the grade after the SDC
-fold, whose final DEFs were rebuilt byte for byte and whose grade passed
-sign-off's sdc, exceptions and constrained checks on the folded files; and
-``make signoff`` of all four configurations as one run.
+After the SDC fold the grade was rebuilt in the working build folder, its
+final DEF again release 1.4's (SHA-256 319b2bea1a44f20a...), and signed off
+whole at commit 8ad3d50 (``make GRADE=1250 signoff-run``, 49 minutes)::
+
+  PASS  record       35 of 35 items passed, 0 s
+  SIGNOFF PASS spgemm_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run: the sign-offs of release 1.2 and the ECO after the SDC fold, whose
+final DEFs were rebuilt byte for byte; and ``make signoff`` of all four
+configurations as one run.
 
 Continuous integration
 ----------------------
