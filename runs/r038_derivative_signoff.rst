@@ -31,7 +31,7 @@ with two leaves and 9.4% at idle, and 6,915 hold buffers.
 
 After the SDC fold the grade was rebuilt in the working build folder, its
 final DEF again release 1.4's (SHA-256 319b2bea1a44f20a...), and signed off
-whole at commit 8ad3d50 (``make GRADE=1250 signoff-run``, 49 minutes)::
+whole at commit 8ad3d50 (``make GRADE=1250 signoff-run``, 40 minutes)::
 
   PASS  record       35 of 35 items passed, 0 s
   SIGNOFF PASS spgemm_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
